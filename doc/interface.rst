@@ -391,8 +391,9 @@ park slot, which the resolution must quote.
      - length
      - the request's length
    * - 127:124
-     - 
-     - 0
+     - fault tag
+     - a number that the core gives each event, counting up modulo 16; the
+       resolution must quote it
 
 Events leave in the order of the faults. While ``evt_ready`` is low, events
 wait in a queue of eight; while that queue is full, walk results that fault
@@ -406,16 +407,21 @@ Fault resolution
 ----------------
 
 The driver resolves a fault with command ``RESOLVE`` (queue, park slot,
-action).
+fault tag, action).
 
 - Retry: the head is looked up afresh, from the key cache onwards. It may hit,
   miss and walk again, or fault again with a new event.
 - Abort: the head is answered with status ABORTED, and the rest of the queue is
   replayed in order.
 
-A resolution whose queue is not faulted, or whose park slot is not the
-queue's head, is dropped and counted in ``DROPPED``. So a repeated resolution
-never acts on a later fault of the same queue.
+A resolution whose queue is not faulted, whose park slot is not the queue's
+head, or whose fault tag differs from that of the head's current fault, is
+dropped and counted in ``DROPPED``. So a repeated resolution does not act on a
+later fault of the same queue, whether the later fault is the same head
+faulting again after a retry or a later request that took the freed slot.
+The tag has 4 bits, so a repeated resolution that arrives after exactly a
+multiple of 16 further events, for the same queue and slot, is not told
+apart. The driver must therefore resolve each event once.
 
 While a queue is replayed, new requests of that queue are appended behind the
 replayed ones and keep their order. A replayed request that misses blocks the
@@ -555,7 +561,7 @@ Commands
    * - 8
      - ``RESOLVE``
      - ``ARG0`` 9:0 queue, ``ARG1`` 8:0 park slot, ``ARG2`` bit 0 action
-       (0 retry, 1 abort)
+       (0 retry, 1 abort), ``ARG2`` 7:4 fault tag
      - see Fault resolution
 
 Opcodes 9 to 15 do nothing. The core takes commands in the order written.

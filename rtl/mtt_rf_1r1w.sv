@@ -1,0 +1,27 @@
+// Register file wrapper
+
+module mtt_rf_1r1w (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  // Clock both ports from the core clock
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
