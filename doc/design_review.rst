@@ -125,8 +125,8 @@ runs are named by their ``+test`` argument.
      - Thrashing one key set wrapped a generation every 512 misses and
        stopped both ports for a flush.
      - minor
-     - A sweep clears the other half of a slot's generation range; see also
-       X6.
+     - When a slot's generation enters a new half, a sweep clears that
+       slot's translations; see also X6.
      - bench ``generation``
    * - M4
      - Appends on one queue held the park store's only port, so another
@@ -194,7 +194,18 @@ runs are named by their ``+test`` argument.
      - With hits saturating both ports, the generation sweep made no progress
        and an invalidation wrapped a generation onto unswept translations.
      - serious
-     - A pending sweep gets guaranteed cycles at maintenance priority, and
-       invalidations as well as refills wait for it before entering the next
-       half.
+     - A pending sweep gets one cycle in every eight at maintenance
+       priority. A refill that would enter the next half waits for it, and
+       an invalidation in that state removes the key instead of advancing
+       its generation.
      - bench ``generation``
+   * - X7
+     - Found by the message model: the head faults, the driver retries, the
+       head faults again and a repeated retry acts on the second fault; or an
+       aborted head's slot is reused by a later request that faults, and a
+       repeated abort aborts it.
+     - serious
+     - Each event carries a 4-bit fault tag, which ``RESOLVE`` quotes; a
+       resolution with another tag is dropped and counted.
+     - bench ``faults`` (repeated retry and repeated abort); message Murphi
+       model

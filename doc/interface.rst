@@ -207,7 +207,8 @@ status other than OK.
      - the request faulted and the driver aborted it
 
 Codes 7 to 15 are not used. Status LENGTH is decided from the request alone,
-before any key lookup. Statuses 2 to 5 are decided on the key entry, whether it
+before any key lookup. A key entry with valid 0 is a fault (cause 1) and is
+judged after LENGTH and before VARIANT. Statuses 2 to 5 are decided on the key entry, whether it
 came from the key cache or from a key walk, and always before any read of the
 translation table. A request that fails them never causes a table read and
 never faults.
@@ -423,6 +424,10 @@ The tag has 4 bits, so a repeated resolution that arrives after exactly a
 multiple of 16 further events, for the same queue and slot, is not told
 apart. The driver must therefore resolve each event once.
 
+A queue whose walk ends while other queues take appends or replays is
+answered within 40 cycles of its last beat's transfer, when its response port
+is ready.
+
 While a queue is replayed, new requests of that queue are appended behind the
 replayed ones and keep their order. A replayed request that misses blocks the
 queue again.
@@ -431,7 +436,10 @@ Invalidation
 ------------
 
 ``INV_KEY`` removes a key from the key cache. ``INV_XLATE`` removes every
-cached translation of a key and keeps the key. Each one, in the same cycle:
+cached translation of a key and keeps the key. While the key slot's
+generation sweep is still pending, ``INV_XLATE`` removes the key as well, so
+the next request on it reads the key entry again. Each command, in the same
+cycle:
 
 - removes the cached entries, so that a request admitted after the command
   misses;
@@ -509,7 +517,7 @@ for a write to a read-only register, and for a write to ``CMD`` while
      - resolutions dropped since the core reset, 16 bits, wrapping
 
 ``STATUS`` bits 1 to 4 and the counters are copies of core state, which is
-refreshed about every 20 ``pclk`` cycles. ``CMD_BUSY`` is set by the write to
+refreshed at least once every 20 ``pclk`` cycles. ``CMD_BUSY`` is set by the write to
 ``CMD`` and falls only once the core has taken the command and a copy of core
 state taken after it has arrived. So once you read ``CMD_BUSY`` low, the other
 bits show the command's effect. After a core reset ``ENABLED`` reads 0 and
@@ -591,10 +599,11 @@ Resets
        walk, queued response and event is dropped, and the core
        configuration (enable, domains, key table base, AXI attributes) is
        cleared. After ``rst_n`` rises the core sweeps its cache tags and
-       order state for 512 cycles; both request ports hold ``ready`` low
-       until the sweep has ended and the driver has sent ``ENABLE``. The
-       APB side keeps its registers; a command in flight is finished or
-       dropped, never repeated.
+       order state in 512 operations (about 520 cycles); both request ports hold ``ready`` low
+       until the sweep has ended and the driver has sent ``ENABLE``. An
+       ``ENABLE`` taken during the sweep counts, and the ports open when the
+       sweep ends. The APB side keeps its registers; a command in flight is
+       finished or dropped, never repeated.
    * - ``presetn`` alone
      - the APB registers return to their reset values and the command code
        to ``NOP``. The core keeps running and serving requests, and takes no
@@ -605,9 +614,12 @@ Resets
 
 While its reset is low, or until its synchroniser has released it, no port
 accepts a transfer: the request ports hold ``ready`` low, the response and
-event ports and ``axi_arvalid`` are low, and ``apb_pready`` is low. The first
-access on any port in the first cycle after its reset ends is served
-normally.
+event ports and ``axi_arvalid`` are low, and ``apb_pready`` is low. This holds
+from the first edge after the reset is asserted, since the handshake signals
+are gated by the asynchronously asserted reset. The first access on any port
+in the first cycle after its reset ends is served normally, except that the
+first APB access after ``presetn`` rises may see wait states until the
+synchroniser has released the APB side.
 
 Limits of the design
 --------------------

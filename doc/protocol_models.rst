@@ -196,9 +196,9 @@ faults in turn. A repeated resolution then matches the queue and slot of the
 new fault. To avoid this, each queue keeps a fault number that changes with
 every event. The event carries it and the resolution quotes it, and the core
 drops and counts a resolution whose number is not the queue's current one.
-With that rule the model passes. The interface specification does not yet
-carry this field, so its claim that a repeated resolution never acts on a later
-fault does not hold without it.
+With that rule the model passes. The design now carries the rule as a 4-bit
+fault tag in each event, which ``RESOLVE`` quotes (the interface document,
+sections Faults and events and Fault resolution).
 
 Decisions taken in the models
 -----------------------------
