@@ -14,11 +14,16 @@ all: place
 include flow/flow.mk
 include protocol/model.mk
 
-# Lint the RTL
+# Lint the RTL with the kit's SRAM and clock-gate models
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module chital_mtt $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  rtl/macros/*.sv
+	mkdir -p $(BUILD)/lint
+	printf '`verilator_config\nlint_off -file "$(KIT_VERILOG)/*"\n' > $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  --top-module chital_mtt $(BUILD)/lint/kit.vlt $(KIT_VERILOG)/fakeram7_256x32.v $(KIT_VERILOG)/fakeram7_256x34.v \
+	  $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v \
+	  $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/macros/*.sv $(RTL_FILES)
 
 # Run the bench on the RTL
 bench:

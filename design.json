@@ -31,11 +31,21 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "chital_mtt_tb",
-    "files": ["tb/chital_mtt_tb.sv"],
+    "files": ["tb/chital_mtt_tb_pkg.sv", "tb/chital_mtt_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_lines.memh", "tests/cases/model_requests.memh"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                  "+test=misses",
+                  "+test=faults",
+                  "+test=order",
+                  "+test=checks",
+                  "+test=backpressure",
+                  "+test=resets",
+                  "+test=invalidate",
+                  "+test=idle",
+                  "+test=generation",
+                  "+test=capacity"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mtt_model.py",
