@@ -68,6 +68,14 @@ module chital_mtt #(
   logic rst_sync_n;
   logic rst;
 
+  // Port handshakes before the reset gate
+  logic tx_in_ready;
+  logic rx_in_ready;
+  logic tx_out_valid;
+  logic rx_out_valid;
+  logic event_out_valid;
+  logic walker_arvalid;
+
   // APB side and crossing
   logic        apb_reset_n;
   logic        issue;
@@ -104,40 +112,31 @@ module chital_mtt #(
 
   // Request ports
   logic         port_open;
-  logic         tx_accept;
-  logic         rx_accept;
-  logic [2:0]   tx_stamp_next;
-  logic [2:0]   rx_stamp_next;
   logic         tx_head_valid;
   logic [127:0] tx_head_data;
-  logic [2:0]   tx_head_stamp;
   logic         tx_second_valid;
   logic [9:0]   tx_second_queue;
-  logic [2:0]   tx_second_stamp;
   logic         tx_pop;
   logic         rx_head_valid;
   logic [127:0] rx_head_data;
-  logic [2:0]   rx_head_stamp;
   logic         rx_second_valid;
   logic [9:0]   rx_second_queue;
-  logic [2:0]   rx_second_stamp;
   logic         rx_pop;
 
   // Response ports
   logic         tx_enq_valid;
   logic         rx_enq_valid;
   logic [95:0]  enq_data;
-  logic [4:0]   enq_stamp;
   logic [4:0]   tx_count;
   logic [4:0]   rx_count;
   logic         tx_deq;
   logic         rx_deq;
   logic [7:0]   tx_entry_valid;
   logic [79:0]  tx_entry_queue;
-  logic [39:0]  tx_entry_stamp;
+  logic [7:0]   tx_entry_leave;
   logic [7:0]   rx_entry_valid;
   logic [79:0]  rx_entry_queue;
-  logic [39:0]  rx_entry_stamp;
+  logic [7:0]   rx_entry_leave;
   logic         rsp_return_valid;
   logic         rsp_return_port;
 
@@ -336,6 +335,16 @@ module chital_mtt #(
 
   assign rst = !rst_sync_n;
 
+  // Close every port handshake while the core reset is asserted
+  // The synchroniser asserts without a clock, so this gate closes the ports before the first edge
+  // in reset, while the flops behind them clear only on that edge. Keep the path to one gate.
+  assign txreq_ready = tx_in_ready && rst_sync_n;
+  assign rxreq_ready = rx_in_ready && rst_sync_n;
+  assign txrsp_valid = tx_out_valid && rst_sync_n;
+  assign rxrsp_valid = rx_out_valid && rst_sync_n;
+  assign evt_valid = event_out_valid && rst_sync_n;
+  assign axi_arvalid = walker_arvalid && rst_sync_n;
+
   // Control on pclk and its crossing
   mtt_apb u_apb (
     .pclk           (pclk),
@@ -416,34 +425,26 @@ module chital_mtt #(
     .rst          (rst),
     .open         (port_open),
     .in_valid     (txreq_valid),
-    .in_ready     (txreq_ready),
+    .in_ready     (tx_in_ready),
     .in_data      (txreq_data),
-    .stamp_next   (tx_stamp_next),
-    .accept       (tx_accept),
     .head_valid   (tx_head_valid),
     .head_data    (tx_head_data),
-    .head_stamp   (tx_head_stamp),
     .second_valid (tx_second_valid),
     .second_queue (tx_second_queue),
-    .second_stamp (tx_second_stamp),
     .pop          (tx_pop)
   );
 
-  mtt_req_in #(.SECOND_PORT(1'b1)) u_rx_request (
+  mtt_req_in u_rx_request (
     .clk          (clk),
     .rst          (rst),
     .open         (port_open),
     .in_valid     (rxreq_valid),
-    .in_ready     (rxreq_ready),
+    .in_ready     (rx_in_ready),
     .in_data      (rxreq_data),
-    .stamp_next   (rx_stamp_next),
-    .accept       (rx_accept),
     .head_valid   (rx_head_valid),
     .head_data    (rx_head_data),
-    .head_stamp   (rx_head_stamp),
     .second_valid (rx_second_valid),
     .second_queue (rx_second_queue),
-    .second_stamp (rx_second_stamp),
     .pop          (rx_pop)
   );
 
@@ -467,23 +468,15 @@ module chital_mtt #(
     .flush_lines          (flush_lines),
     .port_open            (port_open),
     .park_full            (park_full),
-    .tx_accept            (tx_accept),
-    .rx_accept            (rx_accept),
-    .tx_stamp_next        (tx_stamp_next),
-    .rx_stamp_next        (rx_stamp_next),
     .tx_head_valid        (tx_head_valid),
     .tx_head_data         (tx_head_data),
-    .tx_head_stamp        (tx_head_stamp),
     .tx_second_valid      (tx_second_valid),
     .tx_second_queue      (tx_second_queue),
-    .tx_second_stamp      (tx_second_stamp),
     .tx_pop               (tx_pop),
     .rx_head_valid        (rx_head_valid),
     .rx_head_data         (rx_head_data),
-    .rx_head_stamp        (rx_head_stamp),
     .rx_second_valid      (rx_second_valid),
     .rx_second_queue      (rx_second_queue),
-    .rx_second_stamp      (rx_second_stamp),
     .rx_pop               (rx_pop),
     .held_valid           (held_valid),
     .held_busy            (held_busy),
@@ -667,6 +660,8 @@ module chital_mtt #(
     .read_valid          (order_read_valid),
     .read_queue          (order_read_queue),
     .chk_domain          (chk_domain),
+    .kc_slot             (kc_slot),
+    .chk_valid           (chk_valid),
     .tc_valid            (tc_valid),
     .tc_kind             (tc_kind),
     .tc_queue            (tc_request[9:0]),
@@ -705,7 +700,6 @@ module chital_mtt #(
     .tx_enq_valid        (tx_enq_valid),
     .rx_enq_valid        (rx_enq_valid),
     .enq_data            (enq_data),
-    .enq_stamp           (enq_stamp),
     .rsp_return_valid    (rsp_return_valid),
     .rsp_return_port     (rsp_return_port),
     .event_enq_valid     (event_enq_valid),
@@ -842,7 +836,7 @@ module chital_mtt #(
     .key_base              (key_base),
     .ar_cache              (ar_cache),
     .ar_prot               (ar_prot),
-    .axi_arvalid           (axi_arvalid),
+    .axi_arvalid           (walker_arvalid),
     .axi_arready           (axi_arready),
     .axi_araddr            (axi_araddr),
     .axi_arid              (axi_arid),
@@ -898,7 +892,7 @@ module chital_mtt #(
     .credit_return    (event_credit_return),
     .enq_valid        (event_enq_valid),
     .enq_data         (event_enq_data),
-    .evt_valid        (evt_valid),
+    .evt_valid        (event_out_valid),
     .evt_ready        (evt_ready),
     .evt_data         (evt_data),
     .faults           (faults)
@@ -910,18 +904,17 @@ module chital_mtt #(
     .rst         (rst),
     .enq_valid   (tx_enq_valid),
     .enq_data    (enq_data),
-    .enq_stamp   (enq_stamp),
-    .out_valid   (txrsp_valid),
+    .out_valid   (tx_out_valid),
     .out_ready   (txrsp_ready),
     .out_data    (txrsp_data),
     .count       (tx_count),
     .deq         (tx_deq),
     .entry_valid (tx_entry_valid),
     .entry_queue (tx_entry_queue),
-    .entry_stamp (tx_entry_stamp),
+    .entry_leave (tx_entry_leave),
     .other_valid (rx_entry_valid),
     .other_queue (rx_entry_queue),
-    .other_stamp (rx_entry_stamp)
+    .other_leave (rx_entry_leave)
   );
 
   mtt_rsp_out #(.DEPTH(8)) u_rx_response (
@@ -929,18 +922,17 @@ module chital_mtt #(
     .rst         (rst),
     .enq_valid   (rx_enq_valid),
     .enq_data    (enq_data),
-    .enq_stamp   (enq_stamp),
-    .out_valid   (rxrsp_valid),
+    .out_valid   (rx_out_valid),
     .out_ready   (rxrsp_ready),
     .out_data    (rxrsp_data),
     .count       (rx_count),
     .deq         (rx_deq),
     .entry_valid (rx_entry_valid),
     .entry_queue (rx_entry_queue),
-    .entry_stamp (rx_entry_stamp),
+    .entry_leave (rx_entry_leave),
     .other_valid (tx_entry_valid),
     .other_queue (tx_entry_queue),
-    .other_stamp (tx_entry_stamp)
+    .other_leave (tx_entry_leave)
   );
 
 endmodule

@@ -25,23 +25,15 @@ module mtt_arbiter (
   // Request ports
   output logic         port_open,
   input  logic         park_full,
-  input  logic         tx_accept,
-  input  logic         rx_accept,
-  output logic [2:0]   tx_stamp_next,
-  output logic [2:0]   rx_stamp_next,
   input  logic         tx_head_valid,
   input  logic [127:0] tx_head_data,
-  input  logic [2:0]   tx_head_stamp,
   input  logic         tx_second_valid,
   input  logic [9:0]   tx_second_queue,
-  input  logic [2:0]   tx_second_stamp,
   output logic         tx_pop,
   input  logic         rx_head_valid,
   input  logic [127:0] rx_head_data,
-  input  logic [2:0]   rx_head_stamp,
   input  logic         rx_second_valid,
   input  logic [9:0]   rx_second_queue,
-  input  logic [2:0]   rx_second_stamp,
   output logic         rx_pop,
 
   // Walk results held with their heads
@@ -156,8 +148,15 @@ module mtt_arbiter (
   logic [3:0]  credit [2];
   logic [1:0]  credit_ok;
   logic [1:0]  credit_take;
+  logic        return_valid;
+  logic        return_port;
+  logic [1:0]  left;
 
-  logic [2:0]  stamp;
+  logic [1:0]  tx_older [2];
+  logic [1:0]  tx_stays;
+  logic [1:0]  rx_stays;
+  logic [1:0]  tx_from;
+  logic [1:0]  rx_from;
   logic        tx_blocked;
   logic        rx_blocked;
   logic        tx_ok;
@@ -175,6 +174,19 @@ module mtt_arbiter (
   logic        take_resolve;
   logic        take_sweep;
   logic        take_port;
+  logic        ahead_reset;
+  logic        ahead_result;
+  logic        ahead_invalidate;
+  logic        ahead_replay;
+  logic        ahead_fetch;
+  logic        ahead_set_domain;
+  logic        ahead_resolve;
+  logic        ahead_sweep;
+  logic        want_result;
+  logic        want_replay;
+  logic        want_resolve;
+  logic        want_urgent;
+  logic        want_port;
   logic        admit;
   logic        fill_op;
 
@@ -186,16 +198,18 @@ module mtt_arbiter (
   logic         kc_clock;
 
   // Sweep the tags and order state after reset
+  // Both flags are registered, as they head the choice of the operation.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_count <= 10'd0;
-    end else if (sweep_count != SWEEP_END) begin
+      sweeping <= 1'b1;
+      reset_op <= 1'b1;
+    end else if (sweeping) begin
       sweep_count <= sweep_count + 10'd1;
+      sweeping <= (sweep_count != SWEEP_END - 10'd1);
+      reset_op <= (sweep_count < SWEEP_OPS - 10'd1);
     end
   end
-
-  assign sweeping = (sweep_count != SWEEP_END);
-  assign reset_op = (sweep_count < SWEEP_OPS);
 
   // Sort the commands
   assign cmd_set_domain = cmd_valid && !sweeping && (cmd_opcode == OP_SET_DOMAIN);
@@ -232,23 +246,36 @@ module mtt_arbiter (
   assign resolve_ready = take_resolve;
   assign port_open = enabled && !sweeping && !park_full;
 
-  // Stamp arrivals, TX first on a shared edge
+  // Keep the arrival order between the entries of the two ports
+  // tx_older[i][j] is 1 when TX entry i (0 head, 1 second) arrived before RX entry j. An entry that
+  // stays after this edge keeps its flags from its old place; a new arrival is younger than every
+  // entry that stays, and on a shared edge the TX arrival is the older.
+  assign tx_stays[0] = tx_pop ? tx_second_valid : tx_head_valid;
+  assign tx_stays[1] = !tx_pop && tx_second_valid;
+  assign rx_stays[0] = rx_pop ? rx_second_valid : rx_head_valid;
+  assign rx_stays[1] = !rx_pop && rx_second_valid;
+  assign tx_from = {1'b1, tx_pop};
+  assign rx_from = {1'b1, rx_pop};
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stamp <= 3'd0;
-    end else begin
-      stamp <= stamp + {2'd0, tx_accept} + {2'd0, rx_accept};
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        if (!rx_stays[j]) begin
+          tx_older[i][j] <= 1'b1;
+        end else if (!tx_stays[i]) begin
+          tx_older[i][j] <= 1'b0;
+        end else begin
+          tx_older[i][j] <= tx_older[tx_from[i]][rx_from[j]];
+        end
+      end
     end
   end
 
-  assign tx_stamp_next = stamp;
-  assign rx_stamp_next = stamp + {2'd0, tx_accept};
-
   // Hold a head while the other port has an older request of its queue
-  assign tx_blocked = (rx_head_valid && (rx_head_data[9:0] == tx_head_data[9:0]) && ((rx_head_stamp - tx_head_stamp) >= 3'd4))
-                   || (rx_second_valid && (rx_second_queue == tx_head_data[9:0]) && ((rx_second_stamp - tx_head_stamp) >= 3'd4));
-  assign rx_blocked = (tx_head_valid && (tx_head_data[9:0] == rx_head_data[9:0]) && ((tx_head_stamp - rx_head_stamp) >= 3'd4))
-                   || (tx_second_valid && (tx_second_queue == rx_head_data[9:0]) && ((tx_second_stamp - rx_head_stamp) >= 3'd4));
+  assign tx_blocked = (rx_head_valid && (rx_head_data[9:0] == tx_head_data[9:0]) && !tx_older[0][0])
+                   || (rx_second_valid && (rx_second_queue == tx_head_data[9:0]) && !tx_older[0][1]);
+  assign rx_blocked = (tx_head_valid && (tx_head_data[9:0] == rx_head_data[9:0]) && tx_older[0][0])
+                   || (tx_second_valid && (tx_second_queue == rx_head_data[9:0]) && tx_older[1][0]);
 
   assign tx_ok = tx_head_valid && !tx_blocked && credit_ok[0] && slot_available && park_credit;
   assign rx_ok = rx_head_valid && !rx_blocked && credit_ok[1] && slot_available && park_credit;
@@ -259,43 +286,32 @@ module mtt_arbiter (
   assign sweep_urgent = (sweep_wait == 3'd7);
 
   // Choose one operation
-  always_comb begin
-    take_reset = 1'b0;
-    take_invalidate = 1'b0;
-    take_result = 1'b0;
-    take_replay = 1'b0;
-    take_fetch = 1'b0;
-    take_set_domain = 1'b0;
-    take_resolve = 1'b0;
-    take_sweep = 1'b0;
-    pick_tx = 1'b0;
-    pick_rx = 1'b0;
-    if (sweeping) begin
-      take_reset = reset_op;
-    end else if (hole[0]) begin
-      take_reset = 1'b0;
-    end else if (held_valid && credit_ok[held_head_port] && spacing_ok) begin
-      take_result = 1'b1;
-    end else if (cmd_invalidate) begin
-      take_invalidate = pipe_empty && !held_busy;
-    end else if (replay_valid && credit_ok[replay_port]) begin
-      take_replay = 1'b1;
-    end else if (fetch_valid) begin
-      take_fetch = 1'b1;
-    end else if (cmd_set_domain) begin
-      take_set_domain = 1'b1;
-    end else if (cmd_resolve && resolve_head_valid && credit_ok[resolve_head_port]) begin
-      take_resolve = 1'b1;
-    end else if (sweep_request && spacing_ok && sweep_urgent) begin
-      take_sweep = 1'b1;
-    end else if (tx_ok && (!rx_ok || last_rx)) begin
-      pick_tx = 1'b1;
-    end else if (rx_ok) begin
-      pick_rx = 1'b1;
-    end else if (sweep_request && spacing_ok) begin
-      take_sweep = 1'b1;
-    end
-  end
+  // Each choice is its own request gated by the requests above it, so the chain stays flat.
+  assign want_result = held_valid && credit_ok[held_head_port] && spacing_ok;
+  assign want_replay = replay_valid && credit_ok[replay_port];
+  assign want_resolve = cmd_resolve && resolve_head_valid && credit_ok[resolve_head_port];
+  assign want_urgent = sweep_request && spacing_ok && sweep_urgent;
+  assign want_port = tx_ok || rx_ok;
+
+  assign ahead_reset = sweeping || hole[0];
+  assign ahead_result = ahead_reset || want_result;
+  assign ahead_invalidate = ahead_result || cmd_invalidate;
+  assign ahead_replay = ahead_invalidate || want_replay;
+  assign ahead_fetch = ahead_replay || fetch_valid;
+  assign ahead_set_domain = ahead_fetch || cmd_set_domain;
+  assign ahead_resolve = ahead_set_domain || want_resolve;
+  assign ahead_sweep = ahead_resolve || want_urgent;
+
+  assign take_reset = sweeping && reset_op;
+  assign take_result = !ahead_reset && want_result;
+  assign take_invalidate = !ahead_result && cmd_invalidate && pipe_empty && !held_busy;
+  assign take_replay = !ahead_invalidate && want_replay;
+  assign take_fetch = !ahead_replay && fetch_valid;
+  assign take_set_domain = !ahead_fetch && cmd_set_domain;
+  assign take_resolve = !ahead_set_domain && want_resolve;
+  assign take_sweep = (!ahead_resolve && want_urgent) || (!ahead_sweep && !want_port && sweep_request && spacing_ok);
+  assign pick_tx = !ahead_sweep && tx_ok && (!rx_ok || last_rx);
+  assign pick_rx = !ahead_sweep && rx_ok && (!tx_ok || !last_rx);
 
   assign take_port = pick_tx || pick_rx;
   assign admit = take_reset || take_invalidate || take_result || take_replay || take_fetch
@@ -358,28 +374,57 @@ module mtt_arbiter (
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_credit
-    logic back;
-    logic deq;
+  // Take the returns of CMT and of the ports one edge late
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= 1'b0;
+      left <= 2'b00;
+    end else begin
+      return_valid <= rsp_return_valid;
+      left <= {rx_deq, tx_deq};
+    end
+  end
 
-    assign deq = (p == 0) ? tx_deq : rx_deq;
-    assign back = rsp_return_valid && (rsp_return_port == 1'(p));
+  always_ff @(posedge clk) begin
+    return_port <= rsp_return_port;
+  end
+
+  // Keep the count and its nonzero flag in registers
+  for (genvar p = 0; p < 2; p++) begin : g_credit
+    logic       back;
+    logic       deq;
+    logic [3:0] credit_in;
+
+    assign deq = left[p];
+    assign back = return_valid && (return_port == 1'(p));
+    assign credit_in = credit[p] + {3'd0, back} + {3'd0, deq};
 
     always_ff @(posedge clk) begin
       if (rst) begin
         credit[p] <= 4'd8;
+        credit_ok[p] <= 1'b1;
       end else begin
-        credit[p] <= credit[p] - {3'd0, credit_take[p]} + {3'd0, back} + {3'd0, deq};
+        credit[p] <= credit_in - {3'd0, credit_take[p]};
+        credit_ok[p] <= credit_take[p] ? (credit_in > 4'd1) : (credit_in != 4'd0);
       end
     end
-
-    assign credit_ok[p] = (credit[p] != 4'd0);
   end
 
   // Build the admitted operation
+  // The request word is an AND-OR of one-hot choices, as it addresses the key and order macros.
+  always_comb begin
+    next_request = ({128{pick_tx}} & tx_head_data)
+                 | ({128{pick_rx}} & rx_head_data)
+                 | ({128{take_result}} & {held_head_request, held_queue})
+                 | ({128{take_replay}} & replay_request)
+                 | ({128{take_fetch}} & {118'd0, fetch_queue})
+                 | ({128{take_set_domain}} & {118'd0, cmd_arg0[9:0]})
+                 | ({128{take_resolve}} & {resolve_head_request, cmd_arg0[9:0]})
+                 | ({128{take_invalidate}} & {86'd0, cmd_arg0[23:0], 18'd0});
+  end
+
   always_comb begin
     next_kind = KIND_PORT;
-    next_request = pick_rx ? rx_head_data : tx_head_data;
     next_port = pick_rx;
     next_slot = slot_next;
     next_aux = 90'd0;
@@ -388,12 +433,9 @@ module mtt_arbiter (
       next_aux[8:0] = sweep_count[8:0];
     end else if (take_invalidate) begin
       next_kind = KIND_INVALIDATE;
-      next_request = 128'd0;
-      next_request[41:18] = cmd_arg0[23:0];
       next_aux[89] = (cmd_opcode == OP_INV_XLATE);
     end else if (take_result) begin
       next_kind = held_kind ? KIND_TABLE_RESULT : KIND_KEY_RESULT;
-      next_request = {held_head_request, held_queue};
       next_port = held_head_port;
       next_slot = held_park_slot;
       next_aux[4:0] = held_slot;
@@ -403,22 +445,19 @@ module mtt_arbiter (
       next_aux[88:25] = held_xlate_entry;
     end else if (take_replay) begin
       next_kind = KIND_REPLAY;
-      next_request = replay_request;
       next_port = replay_port;
       next_slot = replay_slot;
     end else if (take_fetch) begin
       next_kind = KIND_FETCH;
-      next_request = {118'd0, fetch_queue};
       next_aux[89] = fetch_deferred;
     end else if (take_set_domain) begin
       next_kind = KIND_SET_DOMAIN;
-      next_request = {118'd0, cmd_arg0[9:0]};
       next_aux[11:0] = cmd_arg1[11:0];
     end else if (take_resolve) begin
       next_kind = KIND_RESOLVE;
-      next_request = {resolve_head_request, cmd_arg0[9:0]};
       next_port = resolve_head_port;
       next_slot = cmd_arg1[8:0];
+      next_aux[3:0] = cmd_arg2[7:4];
       next_aux[89] = cmd_arg2[0];
     end else if (take_sweep) begin
       next_kind = KIND_SWEEP;
@@ -427,10 +466,10 @@ module mtt_arbiter (
   end
 
   // Read the key set and the order state in ARB
-  assign key_lookup_valid = admit && ((next_kind <= KIND_TABLE_RESULT) || (next_kind == KIND_INVALIDATE));
+  assign key_lookup_valid = take_port || take_result || take_replay || take_invalidate;
   assign key_lookup_set = take_reset ? sweep_count[7:0] : next_request[25:18];
   assign key_reset_valid = take_reset;
-  assign order_read_valid = admit && (next_kind <= KIND_SET_DOMAIN);
+  assign order_read_valid = take_port || take_result || take_replay || take_resolve || take_fetch || take_set_domain;
   assign order_read_queue = next_request[9:0];
 
   // Register the operation into KC

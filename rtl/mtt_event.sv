@@ -31,6 +31,7 @@ module mtt_event (
   logic [DEPTH-1:0] shifted_valid;
   logic             send;
   logic [3:0]       credits;
+  logic             sent;
 
   assign send = entry_valid[0] && evt_ready;
 
@@ -76,14 +77,16 @@ module mtt_event (
   assign evt_valid = entry_valid[0];
   assign evt_data = entry_data[0];
 
-  // Count credits and sent events
+  // Count credits, and the sent events one edge later, away from the port's ready
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 4'(DEPTH);
+      sent <= 1'b0;
       faults <= 16'd0;
     end else begin
       credits <= credits - {3'd0, credit_take} + {3'd0, credit_return} + {3'd0, send};
-      if (send) begin
+      sent <= send;
+      if (sent) begin
         faults <= faults + 16'd1;
       end
     end

@@ -135,13 +135,10 @@ module mtt_key_cache (
     assign usable[w] = !(crossing[w] && kc_blocked[w]);
   end
 
-  // Read the sweep flags of the set's two slots in ARB
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      kc_blocked[0] <= need[{1'b0, lookup_set}] || in_pass[{1'b0, lookup_set}];
-      kc_blocked[1] <= need[{1'b1, lookup_set}] || in_pass[{1'b1, lookup_set}];
-    end
-  end
+  // Read the sweep flags of the set's two slots in KC
+  // The read runs beside the macro access, so the address in ARB drives only the macros.
+  assign kc_blocked[0] = need[{1'b0, set}] || in_pass[{1'b0, set}];
+  assign kc_blocked[1] = need[{1'b1, set}] || in_pass[{1'b1, set}];
 
   assign hit = |match;
   assign hit_way = match[1];

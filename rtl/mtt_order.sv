@@ -10,7 +10,9 @@ module mtt_order (
   input  logic [9:0]   read_queue,
   output logic [11:0]  chk_domain,
 
-  // TC stage, for the bypass select and the link read
+  // KC, CHK and TC stages, for the link read and the bypass select
+  input  logic [8:0]   kc_slot,
+  input  logic         chk_valid,
   input  logic         tc_valid,
   input  logic [3:0]   tc_kind,
   input  logic [9:0]   tc_queue,
@@ -55,7 +57,6 @@ module mtt_order (
   output logic         tx_enq_valid,
   output logic         rx_enq_valid,
   output logic [95:0]  enq_data,
-  output logic [4:0]   enq_stamp,
   output logic         rsp_return_valid,
   output logic         rsp_return_port,
 
@@ -134,14 +135,17 @@ module mtt_order (
   logic        word_clock;
 
   // Bypass history, newest first
-  logic [3:0]  history_valid;
-  logic [9:0]  history_queue [4];
-  logic [31:0] history_word [4];
-  logic [3:0]  select_next;
-  logic [3:0]  select;
+  logic [4:0]  history_valid;
+  logic [9:0]  history_queue [5];
+  logic [31:0] history_word [5];
+  logic [4:0]  select_next;
+  logic [4:0]  select;
   logic        cmt_writes;
   logic        tc_reads;
+  logic        reset_write;
+  logic [8:0]  reset_row;
 
+  logic [8:0]  tc_link;
   logic [8:0]  cmt_link;
   logic        last_link_valid;
   logic [8:0]  last_link_slot;
@@ -169,10 +173,20 @@ module mtt_order (
   logic        advance;
   logic        event_send;
   logic        drop_resolve;
+  logic        drop_counted;
   logic        takes_response;
   logic        has_queue;
   logic        resync;
-  logic [4:0]  stamp;
+
+  // Fault tags
+  logic [3:0]  event_tag;
+  logic [3:0]  fault_tag [512];
+  logic        tag_write_valid;
+  logic [8:0]  tag_write_slot;
+  logic [3:0]  tag_write_value;
+  logic [3:0]  tc_fault_tag;
+  logic [3:0]  cmt_fault_tag;
+  logic        tag_match;
 
   assign queue = cmt_request[9:0];
 
@@ -233,43 +247,45 @@ module mtt_order (
   assign tc_reads = tc_valid && (tc_kind <= KIND_SET_DOMAIN);
 
   always_comb begin
-    select_next = 4'b0000;
+    select_next = 5'b00000;
     if (tc_reads) begin
       if (cmt_writes && (queue == tc_queue)) begin
-        select_next = 4'b0001;
+        select_next = 5'b00001;
       end else if (history_valid[0] && (history_queue[0] == tc_queue)) begin
-        select_next = 4'b0010;
+        select_next = 5'b00010;
       end else if (history_valid[1] && (history_queue[1] == tc_queue)) begin
-        select_next = 4'b0100;
+        select_next = 5'b00100;
       end else if (history_valid[2] && (history_queue[2] == tc_queue)) begin
-        select_next = 4'b1000;
+        select_next = 5'b01000;
+      end else if (history_valid[3] && (history_queue[3] == tc_queue)) begin
+        select_next = 5'b10000;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      select <= 4'b0000;
-      history_valid <= 4'b0000;
+      select <= 5'b00000;
+      history_valid <= 5'b00000;
     end else begin
       select <= select_next;
-      history_valid <= {history_valid[2:0], cmt_writes};
+      history_valid <= {history_valid[3:0], cmt_writes};
     end
   end
 
   always_ff @(posedge clk) begin
     history_queue[0] <= queue;
     history_word[0] <= next_word;
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 5; i++) begin
       history_queue[i] <= history_queue[i-1];
       history_word[i] <= history_word[i-1];
     end
   end
 
-  // Correct the read word with the four newest writes
+  // Correct the read word with the five newest writes
   always_comb begin
-    current = select == 4'b0000 ? cmt_word : 32'd0;
-    for (int i = 0; i < 4; i++) begin
+    current = select == 5'b00000 ? cmt_word : 32'd0;
+    for (int i = 0; i < 5; i++) begin
       current = current | (select[i] ? history_word[i] : 32'd0);
     end
   end
@@ -278,12 +294,19 @@ module mtt_order (
   assign head = current[22:14];
   assign tail = current[31:23];
 
-  // Read the head's link in TC and forward the newest link write
-  assign link_read_slot = tc_slot;
+  // Read the head's link in CHK and forward the newer link writes in TC and CMT
+  // The park's port A takes the address one cycle ahead, from KC.
+  assign link_read_slot = kc_slot;
+
+  always_ff @(posedge clk) begin
+    if (chk_valid) begin
+      tc_link <= link_read_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (tc_valid) begin
-      cmt_link <= link_read_next;
+      cmt_link <= (last_link_valid && (last_link_slot == tc_slot)) ? last_link_next : tc_link;
     end
   end
 
@@ -307,12 +330,12 @@ module mtt_order (
   assign complete = (cmt_status != 4'd0) || (cmt_key_hit && cmt_xlate_hit);
   assign faulting = (cmt_aux[7:5] != 3'd0);
   assign takes_response = (cmt_kind <= KIND_RESOLVE);
+  assign tag_match = (cmt_fault_tag == cmt_aux[3:0]);
 
   // Decide the operation
   always_comb begin
     next_word = current;
     answer = 1'b0;
-    answer_status = cmt_status;
     park = 1'b0;
     walk_new = 1'b0;
     walk_op = cmt_key_hit ? WALK_TABLE : WALK_KEY;
@@ -381,9 +404,10 @@ module mtt_order (
           end
         end
 
+        // A failed re-run check outranks the page fault, as the checks come before the page entry
         KIND_TABLE_RESULT: begin
           if ((state == BLOCKED) && is_head) begin
-            if (faulting) begin
+            if (faulting && (cmt_status == 4'd0)) begin
               event_send = 1'b1;
               next_word[13:12] = FAULTED;
             end else begin
@@ -394,10 +418,9 @@ module mtt_order (
         end
 
         KIND_RESOLVE: begin
-          if ((state == FAULTED) && is_head) begin
+          if ((state == FAULTED) && is_head && tag_match) begin
             if (cmt_aux[89]) begin
               answer = 1'b1;
-              answer_status = STATUS_ABORTED;
               advance = 1'b1;
             end else begin
               pending_valid = 1'b1;
@@ -450,19 +473,33 @@ module mtt_order (
   assign start_head = current[22:14];
   assign start_tail = current[31:23];
 
-  // Write the order state in CMT
+  // Write the order state one edge after CMT
+  // The write comes from the newest history entry, so the late decision reaches only that
+  // register. The bypass covers the extra edge with its fifth entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_write <= 1'b0;
+    end else begin
+      reset_write <= cmt_valid && (cmt_kind == KIND_RESET);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_row <= cmt_aux[8:0];
+  end
+
   always_comb begin
     bank_write = 4'b0000;
-    write_row = queue[8:2];
-    write_data = {next_word, next_word};
-    write_mask = queue[9] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    if (cmt_valid && (cmt_kind == KIND_RESET)) begin
-      bank_write[cmt_aux[1:0]] = 1'b1;
-      write_row = cmt_aux[8:2];
+    write_row = history_queue[0][8:2];
+    write_data = {history_word[0], history_word[0]};
+    write_mask = history_queue[0][9] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    if (reset_write) begin
+      bank_write[reset_row[1:0]] = 1'b1;
+      write_row = reset_row[8:2];
       write_data = 64'd0;
       write_mask = {64{1'b1}};
-    end else if (cmt_writes) begin
-      bank_write[queue[1:0]] = 1'b1;
+    end else if (history_valid[0]) begin
+      bank_write[history_queue[0][1:0]] = 1'b1;
     end
   end
 
@@ -484,8 +521,10 @@ module mtt_order (
   assign deferred_queue = queue;
 
   // Enqueue the response
+  // Only a resolution answers with ABORTED, so the word never waits for the decision.
   assign tx_enq_valid = answer && !cmt_port;
   assign rx_enq_valid = answer && cmt_port;
+  assign answer_status = (cmt_kind == KIND_RESOLVE) ? STATUS_ABORTED : cmt_status;
 
   always_comb begin
     enq_data = 96'd0;
@@ -499,15 +538,6 @@ module mtt_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stamp <= 5'd0;
-    end else if (answer) begin
-      stamp <= stamp + 5'd1;
-    end
-  end
-
-  assign enq_stamp = stamp;
   assign rsp_return_valid = cmt_valid && takes_response && !answer;
   assign rsp_return_port = cmt_port;
 
@@ -524,6 +554,56 @@ module mtt_order (
     event_enq_data[55:24] = cmt_request[41:10];
     event_enq_data[103:56] = cmt_request[89:42];
     event_enq_data[123:104] = cmt_request[125:106];
+    event_enq_data[127:124] = event_tag;
+  end
+
+  // Number the events modulo 16
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_tag <= 4'd0;
+    end else if (event_send) begin
+      event_tag <= event_tag + 4'd1;
+    end
+  end
+
+  // Keep each faulted head's tag by park slot
+  // The write is applied one edge after the event, which keeps the late event decision off the
+  // 512 write enables. The read in TC forwards both that pending write and the event in CMT.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write_valid <= 1'b0;
+    end else begin
+      tag_write_valid <= event_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_send) begin
+      tag_write_slot <= cmt_slot;
+      tag_write_value <= event_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write_valid) begin
+      fault_tag[tag_write_slot] <= tag_write_value;
+    end
+  end
+
+  always_comb begin
+    tc_fault_tag = fault_tag[tc_slot];
+    if (tag_write_valid && (tag_write_slot == tc_slot)) begin
+      tc_fault_tag = tag_write_value;
+    end
+    if (event_send && (cmt_slot == tc_slot)) begin
+      tc_fault_tag = event_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tc_valid && (tc_kind == KIND_RESOLVE)) begin
+      cmt_fault_tag <= tc_fault_tag;
+    end
   end
 
   // Park a request and link it behind the tail
@@ -543,12 +623,16 @@ module mtt_order (
   assign stop_queue = queue;
   assign pending_queue = queue;
 
-  // Count dropped resolutions
+  // Count dropped resolutions one edge later
   always_ff @(posedge clk) begin
     if (rst) begin
+      drop_counted <= 1'b0;
       dropped <= 16'd0;
-    end else if (drop_resolve) begin
-      dropped <= dropped + 16'd1;
+    end else begin
+      drop_counted <= drop_resolve;
+      if (drop_counted) begin
+        dropped <= dropped + 16'd1;
+      end
     end
   end
 

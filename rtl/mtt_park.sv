@@ -72,6 +72,11 @@ module mtt_park (
   logic         pending_valid;
   logic [8:0]   pending_slot;
   logic [8:0]   pending_next;
+  logic [8:0]   a_slot;
+  logic [31:0]  a_high;
+  logic [15:0]  a_low;
+  logic [8:0]   a_group [32];
+  logic [8:0]   a_value;
 
   // Free slots
   logic [511:0] free_map;
@@ -228,7 +233,30 @@ module mtt_park (
     end
   end
 
-  assign link_a_next = (pending_valid && (pending_slot == link_a_slot)) ? pending_next : link[link_a_slot];
+  // Read port A one cycle after its address, through two registered one-hot decodes
+  // The decodes replace the 512:1 select tree, whose address fanout does not fit the cycle.
+  always_ff @(posedge clk) begin
+    a_slot <= link_a_slot;
+    for (int g = 0; g < 32; g++) begin
+      a_high[g] <= (link_a_slot[8:4] == 5'(g));
+    end
+    for (int k = 0; k < 16; k++) begin
+      a_low[k] <= (link_a_slot[3:0] == 4'(k));
+    end
+  end
+
+  always_comb begin
+    a_value = 9'd0;
+    for (int g = 0; g < 32; g++) begin
+      a_group[g] = 9'd0;
+      for (int k = 0; k < 16; k++) begin
+        a_group[g] = a_group[g] | (link[g*16 + k] & {9{a_low[k]}});
+      end
+      a_value = a_value | (a_group[g] & {9{a_high[g]}});
+    end
+  end
+
+  assign link_a_next = (pending_valid && (pending_slot == a_slot)) ? pending_next : a_value;
   assign link_b_next = (pending_valid && (pending_slot == link_b_slot)) ? pending_next : link[link_b_slot];
 
   // Register frees from CMT
@@ -328,11 +356,13 @@ module mtt_park (
   assign slot_next = ready_slot[0];
 
   // Count free slots for the full flag
+  // A free is counted from its register one edge after CMT, which only keeps the ports closed a
+  // cycle longer.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 10'd512;
     end else begin
-      free_count <= free_count + {9'd0, free_valid} - {9'd0, slot_take};
+      free_count <= free_count + {9'd0, returned_valid} - {9'd0, slot_take};
     end
   end
 

@@ -90,11 +90,10 @@ module mtt_replay (
   localparam logic [1:0] READ_REPLAY = 2'd3;
 
   // Registered notices
-  logic        note_tail_valid;
-  logic [9:0]  note_tail_queue;
+  logic        note_tail_hit;
   logic [8:0]  note_tail_slot;
-  logic        note_stop_valid;
-  logic [9:0]  note_stop_queue;
+  logic        note_stop_hit;
+  logic [9:0]  next_queue;
   logic        note_start_valid;
   logic        note_start_ok;
   logic [8:0]  note_start_head;
@@ -141,6 +140,9 @@ module mtt_replay (
   logic [1023:0] pending;
   logic [1023:0] deferred;
   logic [4:0]    scan_group;
+  logic [31:0]   group_pending;
+  logic [31:0]   group_deferred;
+  logic [4:0]    group_number;
   logic [31:0]   scan_word;
   logic          scan_found;
   logic [4:0]    scan_bit;
@@ -148,18 +150,25 @@ module mtt_replay (
   logic          fetch_outstanding;
   logic          pick;
   logic [9:0]    pick_queue;
+  logic          clear_valid;
+  logic          clear_deferred;
+  logic [9:0]    clear_queue;
 
   // Register the notices
+  // Tail and stop notices are matched against the context's queue before the edge, so the
+  // replay valid does not wait for a queue compare.
+  assign next_queue = note_start_valid ? fetch_queue : active_queue;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      note_tail_valid <= 1'b0;
-      note_stop_valid <= 1'b0;
+      note_tail_hit <= 1'b0;
+      note_stop_hit <= 1'b0;
       note_start_valid <= 1'b0;
       note_pending_valid <= 1'b0;
       note_deferred_valid <= 1'b0;
     end else begin
-      note_tail_valid <= tail_valid;
-      note_stop_valid <= stop_valid;
+      note_tail_hit <= tail_valid && (tail_queue == next_queue);
+      note_stop_hit <= stop_valid && (stop_queue == next_queue);
       note_start_valid <= start_valid;
       note_pending_valid <= pending_valid;
       note_deferred_valid <= deferred_valid;
@@ -167,9 +176,7 @@ module mtt_replay (
   end
 
   always_ff @(posedge clk) begin
-    note_tail_queue <= tail_queue;
     note_tail_slot <= tail_slot;
-    note_stop_queue <= stop_queue;
     note_start_ok <= start_ok;
     note_start_head <= start_head;
     note_start_tail <= start_tail;
@@ -177,8 +184,8 @@ module mtt_replay (
     note_deferred_queue <= deferred_queue;
   end
 
-  assign tail_note = note_tail_valid && active && (note_tail_queue == active_queue);
-  assign stop_note = note_stop_valid && active && (note_stop_queue == active_queue);
+  assign tail_note = note_tail_hit && active;
+  assign stop_note = note_stop_hit && active;
   assign last_now = tail_note ? note_tail_slot : last;
 
   // Choose the park read: result head, resolution head, then the list
@@ -294,7 +301,9 @@ module mtt_replay (
   assign resolve_head_valid = resolve_fetched;
 
   // Walk the list, never past the newest tail
-  assign link_slot = have_next ? cursor : last;
+  // A context without a next entry holds its cursor on the last entry, so the cursor alone
+  // names the link to read.
+  assign link_slot = cursor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -374,8 +383,15 @@ module mtt_replay (
   assign replay_port = entry_word[0][118];
   assign replay_slot = entry_slot[0];
 
+  // Read one group of both masks a cycle ahead of the pick
+  always_ff @(posedge clk) begin
+    group_pending <= pending[scan_group*32 +: 32];
+    group_deferred <= deferred[scan_group*32 +: 32];
+    group_number <= scan_group;
+  end
+
   // Scan the masks for a queue to fetch
-  assign scan_word = pending[scan_group*32 +: 32] | (deferred[scan_group*32 +: 32] & {32{slot_free}});
+  assign scan_word = group_pending | (group_deferred & {32{slot_free}});
 
   always_comb begin
     scan_found = 1'b0;
@@ -388,21 +404,26 @@ module mtt_replay (
     end
   end
 
-  assign pick_queue = {scan_group, scan_bit};
-  assign scan_deferred = deferred[pick_queue] && slot_free;
+  assign pick_queue = {group_number, scan_bit};
+  assign scan_deferred = group_deferred[scan_bit] && slot_free;
   assign pick = scan_found && !active && !fetch_outstanding && !fetch_valid && !note_start_valid;
 
+  // Step through the groups, holding on a group that waits for the context
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_group <= 5'd0;
       fetch_valid <= 1'b0;
       fetch_outstanding <= 1'b0;
     end else begin
-      if (!scan_found && note_pending_valid) begin
+      if (pick) begin
+        scan_group <= group_number + 5'd1;
+      end else if (scan_found) begin
+        scan_group <= group_number;
+      end else if (note_pending_valid) begin
         scan_group <= note_pending_queue[9:5];
-      end else if (!scan_found && note_deferred_valid && slot_free) begin
+      end else if (note_deferred_valid && slot_free) begin
         scan_group <= note_deferred_queue[9:5];
-      end else if (!scan_found || pick) begin
+      end else begin
         scan_group <= scan_group + 5'd1;
       end
       if (pick) begin
@@ -425,15 +446,35 @@ module mtt_replay (
     end
   end
 
+  // Clear a picked bit one edge later
+  // The next pick waits for the start notice of this fetch, several cycles away, so the old bit
+  // still seen in the group read meanwhile is never picked twice.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      clear_deferred <= scan_deferred;
+      clear_queue <= pick_queue;
+    end
+  end
+
   // Set mask bits from CMT, clear them when picked
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= {1024{1'b0}};
       deferred <= {1024{1'b0}};
     end else begin
-      if (pick) begin
-        pending[pick_queue] <= 1'b0;
-        deferred[pick_queue] <= deferred[pick_queue] && !slot_free;
+      if (clear_valid) begin
+        pending[clear_queue] <= 1'b0;
+        if (clear_deferred) begin
+          deferred[clear_queue] <= 1'b0;
+        end
       end
       if (note_pending_valid) begin
         pending[note_pending_queue] <= 1'b1;

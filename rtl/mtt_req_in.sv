@@ -1,36 +1,21 @@
 // Request port skid buffer
 
-module mtt_req_in #(
-  parameter bit SECOND_PORT = 1'b0
-) (
+module mtt_req_in (
   input  logic         clk,
   input  logic         rst,
   input  logic         open,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
-  input  logic [2:0]   stamp_next,
-  output logic         accept,
   output logic         head_valid,
   output logic [127:0] head_data,
-  output logic [2:0]   head_stamp,
   output logic         second_valid,
   output logic [9:0]   second_queue,
-  output logic [2:0]   second_stamp,
   input  logic         pop
 );
 
   logic [127:0] second_data;
-  logic [2:0]   head_arrival;
-  logic [2:0]   second_arrival;
-  logic         head_aged;
-  logic         second_aged;
-  logic [2:0]   counter_after;
-  logic [2:0]   counter;
-  logic [2:0]   head_age;
-  logic [2:0]   second_age;
-  logic         head_oldest;
-  logic         second_oldest;
+  logic         accept;
   logic         promote;
   logic         head_after_pop;
   logic         second_after_pop;
@@ -62,46 +47,6 @@ module mtt_req_in #(
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
       in_ready <= open && !second_valid_next;
-    end
-  end
-
-  // Recover the arrival count as of the last edge
-  // The second port's stamp_next already counts the first port's accept of this cycle, so that
-  // port rebuilds the count from its own register instead.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      counter_after <= 3'd0;
-    end else begin
-      counter_after <= stamp_next + 3'(accept);
-    end
-  end
-
-  assign counter = SECOND_PORT ? counter_after : stamp_next;
-
-  // Age each entry by the arrivals since it, up to four
-  // Three later arrivals put at least two into the other port, so every older entry there has left
-  // and the entry is older than all that remain. Saturating there keeps the live ages within 1 to 4.
-  assign head_age = counter - head_arrival;
-  assign second_age = counter - second_arrival;
-  assign head_oldest = head_aged || head_age >= 3'd4;
-  assign second_oldest = second_aged || second_age >= 3'd4;
-
-  // Report the negated age, so that an older entry compares as the smaller stamp
-  assign head_stamp = head_oldest ? 3'd4 : 3'd0 - head_age;
-  assign second_stamp = second_oldest ? 3'd4 : 3'd0 - second_age;
-
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_arrival <= promote ? second_arrival : stamp_next;
-      head_aged <= promote && second_oldest;
-    end else begin
-      head_aged <= head_oldest;
-    end
-    if (second_load) begin
-      second_arrival <= stamp_next;
-      second_aged <= 1'b0;
-    end else begin
-      second_aged <= second_oldest;
     end
   end
 

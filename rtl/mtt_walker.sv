@@ -89,13 +89,16 @@ module mtt_walker #(
   localparam logic [2:0] FAULT_TABLE_BUS    = 3'd5;
 
   // Round-robin and one-hot helpers for slots
-  function automatic logic [NUM_WALKS-1:0] first_slot(input logic [NUM_WALKS-1:0] request);
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < NUM_WALKS; i++) begin
-      first_slot[i] = request[i] && !seen;
-      seen = seen || request[i];
+  // The prefix ORs double their span on each step, so that a pick takes logarithmic depth.
+  function automatic logic [NUM_WALKS-1:0] slots_above(input logic [NUM_WALKS-1:0] grant);
+    slots_above = grant << 1;
+    for (int step = 1; step < NUM_WALKS; step = step * 2) begin
+      slots_above = slots_above | (slots_above << step);
     end
+  endfunction
+
+  function automatic logic [NUM_WALKS-1:0] first_slot(input logic [NUM_WALKS-1:0] request);
+    first_slot = request & ~slots_above(request);
   endfunction
 
   function automatic logic [NUM_WALKS-1:0] pick_slot(input logic [NUM_WALKS-1:0] request,
@@ -107,32 +110,26 @@ module mtt_walker #(
     end
   endfunction
 
-  function automatic logic [NUM_WALKS-1:0] slots_above(input logic [NUM_WALKS-1:0] grant);
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < NUM_WALKS; i++) begin
-      slots_above[i] = seen;
-      seen = seen || grant[i];
-    end
-  endfunction
-
   function automatic logic [4:0] slot_number(input logic [NUM_WALKS-1:0] onehot);
-    slot_number = '0;
-    for (int i = 0; i < NUM_WALKS; i++) begin
-      if (onehot[i]) begin
-        slot_number = slot_number | 5'(i);
+    logic [NUM_WALKS-1:0] members;
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 0; i < NUM_WALKS; i++) begin
+        members[i] = ((i >> b) & 1) == 1;
       end
+      slot_number[b] = (onehot & members) != '0;
     end
   endfunction
 
   // Round-robin and one-hot helpers for lines
-  function automatic logic [LINES-1:0] first_line(input logic [LINES-1:0] request);
-    logic seen;
-    seen = 1'b0;
-    for (int e = 0; e < LINES; e++) begin
-      first_line[e] = request[e] && !seen;
-      seen = seen || request[e];
+  function automatic logic [LINES-1:0] lines_above(input logic [LINES-1:0] grant);
+    lines_above = grant << 1;
+    for (int step = 1; step < LINES; step = step * 2) begin
+      lines_above = lines_above | (lines_above << step);
     end
+  endfunction
+
+  function automatic logic [LINES-1:0] first_line(input logic [LINES-1:0] request);
+    first_line = request & ~lines_above(request);
   endfunction
 
   function automatic logic [LINES-1:0] pick_line(input logic [LINES-1:0] request,
@@ -144,21 +141,13 @@ module mtt_walker #(
     end
   endfunction
 
-  function automatic logic [LINES-1:0] lines_above(input logic [LINES-1:0] grant);
-    logic seen;
-    seen = 1'b0;
-    for (int e = 0; e < LINES; e++) begin
-      lines_above[e] = seen;
-      seen = seen || grant[e];
-    end
-  endfunction
-
   function automatic logic [5:0] line_number(input logic [LINES-1:0] onehot);
-    line_number = '0;
-    for (int e = 0; e < LINES; e++) begin
-      if (onehot[e]) begin
-        line_number = line_number | 6'(e);
+    logic [LINES-1:0] members;
+    for (int b = 0; b < 6; b++) begin
+      for (int e = 0; e < LINES; e++) begin
+        members[e] = ((e >> b) & 1) == 1;
       end
+      line_number[b] = (onehot & members) != '0;
     end
   endfunction
 
@@ -205,6 +194,46 @@ module mtt_walker #(
     end
   end
 
+  // Register the walk request
+  // CMT decides a request late in its cycle, so the walker acts on it one edge later. The free
+  // flag below counts a request still in this register.
+  logic         req_valid_q;
+  logic [1:0]   req_op_q;
+  logic [4:0]   req_slot_q;
+  logic [9:0]   req_queue_q;
+  logic [8:0]   req_park_slot_q;
+  logic [1:0]   req_access_q;
+  logic [23:0]  req_key_index_q;
+  logic [127:0] req_key_entry_q;
+  logic [8:0]   req_key_slot_q;
+  logic [7:0]   req_key_generation_q;
+  logic [63:5]  req_line_address_q;
+  logic [1:0]   req_line_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid_q <= 1'b0;
+    end else begin
+      req_valid_q <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      req_op_q <= req_op;
+      req_slot_q <= req_slot;
+      req_queue_q <= req_queue;
+      req_park_slot_q <= req_park_slot;
+      req_access_q <= req_access;
+      req_key_index_q <= req_key_index;
+      req_key_entry_q <= req_key_entry;
+      req_key_slot_q <= req_key_slot;
+      req_key_generation_q <= req_key_generation;
+      req_line_address_q <= req_line_address;
+      req_line_entry_q <= req_line_entry;
+    end
+  end
+
   // Decode walk requests
   logic [NUM_WALKS-1:0] allocate_onehot;
   logic [4:0]           allocate_number;
@@ -217,29 +246,35 @@ module mtt_walker #(
 
   assign allocate_onehot = first_slot(slot_is_free);
   assign allocate_number = slot_number(allocate_onehot);
-  assign request_new = req_valid && (req_op == OP_KEY || req_op == OP_TABLE);
-  assign request_table = req_valid && req_op == OP_TABLE && slot_is_free != '0;
+  assign request_new = req_valid_q && (req_op_q == OP_KEY || req_op_q == OP_TABLE);
+  assign request_table = req_valid_q && req_op_q == OP_TABLE && slot_is_free != '0;
 
   always_comb begin
     for (int i = 0; i < NUM_WALKS; i++) begin
       new_walk[i] = request_new && allocate_onehot[i];
-      continue_walk[i] = req_valid && req_op == OP_CONTINUE && req_slot == 5'(i) && slot_waits_continue[i];
-      release_walk[i] = req_valid && req_op == OP_RELEASE && req_slot == 5'(i) && slot_waits_continue[i];
+      continue_walk[i] = req_valid_q && req_op_q == OP_CONTINUE && req_slot_q == 5'(i) && slot_waits_continue[i];
+      release_walk[i] = req_valid_q && req_op_q == OP_RELEASE && req_slot_q == 5'(i) && slot_waits_continue[i];
     end
   end
 
   assign continue_fresh = (continue_walk & ~slot_stale_q) != '0;
 
   // Report a free slot for the next cycle
-  logic slot_free_q;
+  // A new request arriving on this edge still takes one of the slots that stay free.
+  logic                 slot_free_q;
+  logic [NUM_WALKS-1:0] free_after;
+  logic                 incoming_new;
+
+  assign free_after = request_new ? (slot_is_free & ~allocate_onehot) : slot_is_free;
+  assign incoming_new = req_valid && (req_op == OP_KEY || req_op == OP_TABLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_free_q <= 1'b0;
-    end else if (request_new) begin
-      slot_free_q <= (slot_is_free & ~allocate_onehot) != '0;
+    end else if (incoming_new) begin
+      slot_free_q <= (free_after & ~first_slot(free_after)) != '0;
     end else begin
-      slot_free_q <= slot_is_free != '0;
+      slot_free_q <= free_after != '0;
     end
   end
 
@@ -317,6 +352,7 @@ module mtt_walker #(
   logic [4:0]       lookup3_slot_q;
   logic             lookup3_hit_q;
   logic [5:0]       lookup3_index_q;
+  logic [LINES-1:0] lookup3_onehot_q;
   logic             lookup_start;
   logic [LINES-1:0] lookup_match;
   logic [LINES-1:0] lookup2_usable;
@@ -340,8 +376,8 @@ module mtt_walker #(
 
   always_ff @(posedge clk) begin
     if (lookup_start) begin
-      lookup1_slot_q <= request_table ? allocate_number : req_slot;
-      lookup1_address_q <= req_line_address;
+      lookup1_slot_q <= request_table ? allocate_number : req_slot_q;
+      lookup1_address_q <= req_line_address_q;
     end
   end
 
@@ -383,6 +419,7 @@ module mtt_walker #(
       lookup3_slot_q <= lookup2_slot_q;
       lookup3_hit_q <= lookup2_usable != '0;
       lookup3_index_q <= line_number(first_line(lookup2_usable));
+      lookup3_onehot_q <= first_line(lookup2_usable);
     end
   end
 
@@ -415,7 +452,8 @@ module mtt_walker #(
 
   // Choose the next victim after a kept beat
   // The pinned set is one cycle old, so the lines pinned on the last two edges are excluded separately.
-  assign lookup_hold = lookup3_valid_q && lookup3_hit_q ? line_bit(lookup3_index_q) : '0;
+  // The search starts above the victim of the previous cycle, which only affects the replacement order.
+  assign lookup_hold = lookup3_onehot_q & {LINES{lookup3_valid_q}};
   assign victim_exclude = line_pinned_q | victim_onehot_q | last_write_q | last_hit_q | lookup_hold;
   assign victim_next = pick_line(~victim_exclude, victim_above_q);
 
@@ -423,17 +461,17 @@ module mtt_walker #(
     if (rst) begin
       victim_q <= '0;
       victim_onehot_q <= LINES'(1);
-      victim_above_q <= lines_above(LINES'(1));
+      victim_above_q <= '0;
       last_write_q <= '0;
       last_hit_q <= '0;
     end else begin
       if (beat_kept) begin
         victim_q <= line_number(victim_next);
         victim_onehot_q <= victim_next;
-        victim_above_q <= lines_above(victim_next);
       end
+      victim_above_q <= lines_above(victim_onehot_q);
       last_write_q <= beat_kept ? victim_onehot_q : '0;
-      last_hit_q <= lookup3_valid_q && lookup_hit ? line_bit(lookup3_index_q) : '0;
+      last_hit_q <= lookup3_valid_q && lookup_hit ? lookup3_onehot_q : '0;
     end
   end
 
@@ -463,6 +501,16 @@ module mtt_walker #(
     end
   end
 
+  // Copy the key base with its upper part incremented
+  // Both copies load on the same edge, so the address stage only selects and never increments 35 bits.
+  logic [63:5]  key_base_q;
+  logic [63:29] key_base_upper_next_q;
+
+  always_ff @(posedge clk) begin
+    key_base_q <= key_base;
+    key_base_upper_next_q <= key_base[63:29] + 35'd1;
+  end
+
   // Read pipeline: pick, fetch, address
   logic                 pick_valid_q;
   logic [NUM_WALKS-1:0] pick_onehot_q;
@@ -470,7 +518,8 @@ module mtt_walker #(
   logic                 fetch_valid_q;
   logic [4:0]           fetch_slot_q;
   logic                 fetch_kind_q;
-  logic [23:0]          fetch_key_index_q;
+  logic [23:12]         fetch_key_index_q;
+  logic [12:0]          fetch_key_low_sum_q;
   logic [63:5]          fetch_line_address_q;
   logic                 address_valid_q;
   logic [63:5]          address_q;
@@ -497,12 +546,17 @@ module mtt_walker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid_q <= 1'b0;
-      pick_above_q <= '0;
     end else if (pick_accept) begin
       pick_valid_q <= slot_wants_read != '0;
-      if (slot_wants_read != '0) begin
-        pick_above_q <= slots_above(pick_grant);
-      end
+    end
+  end
+
+  // Move the boundary behind the last pick
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_above_q <= '0;
+    end else if (pick_valid_q) begin
+      pick_above_q <= slots_above(pick_onehot_q);
     end
   end
 
@@ -540,27 +594,26 @@ module mtt_walker #(
     if (pick_moves) begin
       fetch_slot_q <= slot_number(pick_onehot_q);
       fetch_kind_q <= fetch_kind_d;
-      fetch_key_index_q <= fetch_key_index_d;
+      fetch_key_index_q <= fetch_key_index_d[23:12];
+      fetch_key_low_sum_q <= {1'b0, key_base_q[16:5]} + {1'b0, fetch_key_index_d[11:0]};
       fetch_line_address_q <= fetch_line_address_d;
     end
   end
 
   // Form the read address
-  // The key line address is a carry-select sum in three parts, so that no carry ripples
-  // through more than 12 bits in the cycle before the AR register.
-  logic [12:0] key_low_sum;
+  // The key line address is a carry-select sum whose low part is added in the fetch stage,
+  // so that no carry ripples through more than 12 bits in either cycle.
   logic [12:0] key_middle_sum;
   logic [12:0] key_middle_sum_carry;
   logic        key_middle_carry;
   logic [63:5] key_line_address;
 
-  assign key_low_sum = {1'b0, key_base[16:5]} + {1'b0, fetch_key_index_q[11:0]};
-  assign key_middle_sum = {1'b0, key_base[28:17]} + {1'b0, fetch_key_index_q[23:12]};
-  assign key_middle_sum_carry = {1'b0, key_base[28:17]} + {1'b0, fetch_key_index_q[23:12]} + 13'd1;
-  assign key_middle_carry = key_low_sum[12] ? key_middle_sum_carry[12] : key_middle_sum[12];
-  assign key_line_address[16:5] = key_low_sum[11:0];
-  assign key_line_address[28:17] = key_low_sum[12] ? key_middle_sum_carry[11:0] : key_middle_sum[11:0];
-  assign key_line_address[63:29] = key_middle_carry ? key_base[63:29] + 35'd1 : key_base[63:29];
+  assign key_middle_sum = {1'b0, key_base_q[28:17]} + {1'b0, fetch_key_index_q};
+  assign key_middle_sum_carry = {1'b0, key_base_q[28:17]} + {1'b0, fetch_key_index_q} + 13'd1;
+  assign key_middle_carry = fetch_key_low_sum_q[12] ? key_middle_sum_carry[12] : key_middle_sum[12];
+  assign key_line_address[16:5] = fetch_key_low_sum_q[11:0];
+  assign key_line_address[28:17] = fetch_key_low_sum_q[12] ? key_middle_sum_carry[11:0] : key_middle_sum[11:0];
+  assign key_line_address[63:29] = key_middle_carry ? key_base_upper_next_q : key_base_q[63:29];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -627,8 +680,8 @@ module mtt_walker #(
   always_ff @(posedge clk) begin
     if (rst) begin
       decode_above_q <= '0;
-    end else if (decode_accept && slot_is_ready != '0) begin
-      decode_above_q <= slots_above(decode_grant);
+    end else if (decode_valid_q) begin
+      decode_above_q <= slots_above(decode_onehot_q);
     end
   end
 
@@ -804,8 +857,10 @@ module mtt_walker #(
     end
   end
 
+  // Load the fields on every extract; the register is empty then, and only the valid bit waits
+  // for the checks.
   always_ff @(posedge clk) begin
-    if (result_load) begin
+    if (extract_valid_q) begin
       result_onehot_q <= extract_onehot_q;
       result_slot_q <= slot_number(extract_onehot_q);
       result_kind_q <= extract_kind_q;
@@ -854,8 +909,8 @@ module mtt_walker #(
       case (slot_state_q[i])
         SLOT_FREE: begin
           if (new_walk[i]) begin
-            slot_state_d[i] = req_op == OP_TABLE ? SLOT_LOOKUP : SLOT_WAIT_READ;
-            slot_kind_d[i] = req_op == OP_TABLE ? KIND_TABLE : KIND_KEY;
+            slot_state_d[i] = req_op_q == OP_TABLE ? SLOT_LOOKUP : SLOT_WAIT_READ;
+            slot_kind_d[i] = req_op_q == OP_TABLE ? KIND_TABLE : KIND_KEY;
           end
         end
         SLOT_LOOKUP: begin
@@ -959,18 +1014,18 @@ module mtt_walker #(
       end
 
       if (new_walk[i]) begin
-        slot_queue_q[i] <= req_queue;
-        slot_park_slot_q[i] <= req_park_slot;
-        slot_access_q[i] <= req_access;
-        slot_key_index_q[i] <= req_key_index;
+        slot_queue_q[i] <= req_queue_q;
+        slot_park_slot_q[i] <= req_park_slot_q;
+        slot_access_q[i] <= req_access_q;
+        slot_key_index_q[i] <= req_key_index_q;
       end
 
       if (new_walk[i] || continue_walk[i]) begin
-        slot_key_entry_q[i] <= req_key_entry;
-        slot_key_slot_q[i] <= req_key_slot;
-        slot_key_generation_q[i] <= req_key_generation;
-        slot_line_address_q[i] <= req_line_address;
-        slot_line_entry_q[i] <= req_line_entry;
+        slot_key_entry_q[i] <= req_key_entry_q;
+        slot_key_slot_q[i] <= req_key_slot_q;
+        slot_key_generation_q[i] <= req_key_generation_q;
+        slot_line_address_q[i] <= req_line_address_q;
+        slot_line_entry_q[i] <= req_line_entry_q;
       end
     end
   end
