@@ -7,7 +7,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test ci lint bench function model early check-floorplan model-test signoff clean
+.PHONY: all test ci lint bench function early check-floorplan model-test clean
 
 all: place
 
@@ -38,15 +38,15 @@ model-test:
 	python3 model/test_mtt_model.py
 
 # Judge constraints and taps on the placed database
-early: $(BUILD)/flow/3_place.odb
-	signoff run $(CONFIG) --early $(BUILD)/flow/3_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+early: $(BUILD)/flow/3_1_global.odb
+	signoff run $(CONFIG) --early $(BUILD)/flow/3_1_global.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Hold the placed design to the floorplan and scan targets
-check-floorplan: $(BUILD)/flow/3_place.odb
-	python3 scripts/check_floorplan.py --odb $(BUILD)/flow/3_place.odb --settings flow/settings.mk
+check-floorplan: $(BUILD)/flow/3_1_global.odb
+	python3 scripts/check_floorplan.py --odb $(BUILD)/flow/3_1_global.odb --settings flow/settings.mk
 
 # Everything that CI runs
-test: model-test function place early check-floorplan check-floorplan-bad
+test: model-test function global early check-floorplan check-floorplan-bad
 
 ci: test
 

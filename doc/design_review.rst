@@ -21,9 +21,9 @@ runs are named by their ``+test`` argument.
        request of q reads the order state. The later request sees OPEN and
        overtakes the parked one, or starts a second list.
      - serious
-     - CMT corrects the order state with the four newest writes, the one on
-       the read edge included; the register file returns the old word on a
-       same-edge collision.
+     - CMT corrects the order state with the five newest writes, the one on
+       the read edge included, as the register file is written one edge after
+       CMT and returns the old word on a same-edge collision.
      - bench ``order`` (requests 1 to 5 operations behind a miss and behind
        ``SET_DOMAIN``); pipeline Murphi model
    * - R2
@@ -118,8 +118,9 @@ runs are named by their ``+test`` argument.
      - One queue on both ports answered out of order while one response port
        was stalled.
      - minor
-     - A response waits while an older one of its queue waits on the other
-       port.
+     - A response waits while an older one of its queue waits on either
+       port. Each response keeps its slot until it leaves, so responses of
+       other queues pass one that waits.
      - bench ``order``
    * - M3
      - Thrashing one key set wrapped a generation every 512 misses and
@@ -181,8 +182,9 @@ runs are named by their ``+test`` argument.
      - Two requests of one queue on different ports were processed out of
        arrival order when the older one waited in its port register.
      - serious
-     - Requests carry an arrival stamp; a port's request waits while the other
-       port holds an older one of the same queue; TX is older on a tie.
+     - The arbiter keeps registered flags that tell which port's waiting
+       requests arrived first. A port's request waits while the other port
+       holds an older one of the same queue, and TX is older on a tie.
      - bench ``order``; pipeline Murphi model
    * - X5
      - The empty tail slot of every list halved the park store's capacity.

@@ -436,9 +436,10 @@ Invalidation
 ------------
 
 ``INV_KEY`` removes a key from the key cache. ``INV_XLATE`` removes every
-cached translation of a key and keeps the key. While the key slot's
-generation sweep is still pending, ``INV_XLATE`` removes the key as well, so
-the next request on it reads the key entry again. Each command, in the same
+cached translation of a key and keeps the key. If the key slot's generation
+sweep is still pending and the command would move the slot's generation into
+the other half of its range, ``INV_XLATE`` removes the key as well, so the
+next request on it reads the key entry again. Each command, in the same
 cycle:
 
 - removes the cached entries, so that a request admitted after the command

@@ -16,10 +16,10 @@ requests, walk results, replays of parked requests and maintenance commands
 share it, and every decision about a queue is taken in one stage, CMT. The
 order rules follow from the pipeline order. The one hazard is the
 read-modify-write of the per-queue order state, which CMT corrects with a
-bypass of the four newest writes. CMT never stalls, because the arbiter admits
+bypass of the five newest writes. CMT never stalls, because the arbiter admits
 an operation only when everything that CMT might need for it is reserved.
 Around the pipeline sit the park store with its per-queue lists, the replay
-unit, the walker with ``NUM_WALKS`` = 16 walk slots and a line buffer of 64
+unit, the walker with ``NUM_WALKS`` = 8 walk slots and a line buffer of 64
 table lines, the event queue, a response queue per port, the APB block on its
 own clock, and two register stages for the 600-bit host-DMA write bus.
 
@@ -37,17 +37,17 @@ Macros, clock gates and synchronisers are reached only through the wrappers
 ====================  ===================================================  ===================================
 unit                  function                                             main storage
 ====================  ===================================================  ===================================
-``mtt_req_in`` (x2)   skid buffer on a request port, arrival ages          2 entries of 128 bits
-``mtt_arbiter``       admission, credits, holes, direct commands, sweep    KC register, credit counters
+``mtt_req_in`` (x2)   skid buffer on a request port                        2 entries of 128 bits
+``mtt_arbiter``       admission, port order, credits, holes, reset sweep   KC register, credits, order flags
 ``mtt_key_cache``     two-way key lookup and fill, generations             2 fakeram7_256x32, 2 fakeram_256x128
 ``mtt_check``         key checks, relative pages, granted length           TC register
 ``mtt_xlate_cache``   four-way translation lookup and fill, bounds         4 fakeram7_256x34, 4 fakeram_256x64
 ``mtt_order``         CMT stage, order state and bypass, fault tags        4 fakeregfile_128x64, 512 x 4 tags
 ``mtt_park``          park store, write buffer, links, free-slot pool      2 fakeram_256x128, 512 x 9 links
 ``mtt_replay``        result holder, resolution heads, list replay         pending and deferred masks
-``mtt_walker``        walk slots, AXI read master, line buffer, decode     16 slots, fakeram7_64x256
+``mtt_walker``        walk slots, AXI read master, line buffer, decode     8 slots, fakeram7_64x256
 ``mtt_event``         event queue and its credits, ``FAULTS``              8 entries of 128 bits
-``mtt_rsp_out`` (x2)  response queue with the cross-port order rule        8 entries of 96 bits
+``mtt_rsp_out`` (x2)  response queue with the cross-port order rule        8 slots of 96 bits
 ``mtt_apb``           APB registers and command issue on ``pclk``          ``ARG0`` to ``ARG2``, copies
 ``mtt_cdc``           command and status crossing                          held command, status hold
 ``mtt_feedthrough``   two register stages for the write bus                2 x 600 flops
@@ -72,15 +72,16 @@ cycle  stage  work
 3      CHK    Length, key valid, variant, domain and rights checks. Subtract the
               region start page from the first and last page (37 bits).
               Granted length. Translation set = relative page 7:0 XOR key slot
-              7:0, and the translation read. Key-cache hole write.
+              7:0, and the translation read. Read of the slot's link.
+              Key-cache hole write.
 4      TC     Four tag compares and the 64-bit way select in the read cycle. A
               write that hits an entry that is not writable counts as a miss.
               Bounds check, status ranking, table line address, translation
-              fill way, bypass select for the order word.
-5      CMT    Order decision and order write. Park and link writes, slot free,
-              walk request, response or event record, replay notices.
-              Translation hole write.
-6      OUT    The response queue's output register drives ``txrsp_valid`` or
+              fill way, bypass select for the order word, link correction.
+5      CMT    Order decision. Park and link writes, slot free, walk request,
+              response or event record, replay notices. Translation hole
+              write. The order word is written on the next edge.
+6      OUT    The response queue's offer register drives ``txrsp_valid`` or
               ``rxrsp_valid``.
 =====  =====  ==================================================================
 
@@ -93,9 +94,61 @@ admissible, the ports take turns.
 
 The arbiter takes, in this order: the reset sweep (alone while it runs), a
 held walk result, an invalidation (which holds back everything below it until
-the pipeline has drained), a replayed request, a list fetch, ``SET_DOMAIN``, ``RESOLVE``, a sweep step that
-has waited 7 cycles, the two ports in turn, and a sweep step in an otherwise
-idle cycle. A cycle kept free as a hole admits nothing.
+the pipeline has drained), a replayed request, a list fetch, ``SET_DOMAIN``,
+``RESOLVE``, a sweep step that has waited 7 cycles, the two ports in turn, and
+a sweep step in an otherwise idle cycle. A cycle kept free as a hole admits
+nothing. The choice is flat. Each candidate is gated by the OR of the
+candidates above it, and the admitted request word is an AND-OR of the
+one-hot choices, because it addresses the key and order macros in the same
+cycle. The flags that head the choice are registers. These are the reset
+sweep state, the credit flags of both response ports and the port order
+flags.
+
+Ports
+-----
+
+Request ports
+~~~~~~~~~~~~~
+
+Each request port has a skid buffer of two entries, the head and the second
+entry. A request is registered on the accepting edge, and the port's
+``ready`` is a register that falls when both entries will be full. Both ports
+close while the core is not enabled, during the reset sweep and while the park
+store is full.
+
+Requests of one queue keep their arrival order across both ports. The arbiter
+keeps four registered flags, one for each pair of a TX entry and an RX entry,
+that tell which of the two arrived first. An entry that stays keeps its flags
+when it moves from second to head. A new arrival is younger than every entry
+that stays, and of two arrivals on one edge the TX request is the older. A
+port's head waits while the head or the second entry of the other port holds
+an older request of its queue, even when that request still waits for its
+credits. Each check is then one queue compare and one flag.
+
+Response queues
+~~~~~~~~~~~~~~~
+
+Each response port has eight slots of 96 bits. CMT writes a response into the
+first empty slot, and the response stays there until it leaves the port. On
+arrival it records the slots of both ports that hold older responses of its
+queue, in two 8-bit masks, and the slots of its own port that hold older
+responses of any queue, in an 8-bit age row. A bit clears when the response in
+that slot leaves.
+
+The port offers the oldest response whose two masks are clear and holds the
+offer until the transfer. ``txrsp_valid`` and ``rxrsp_valid`` come from a
+register, and the response word is an AND-OR of the slots, selected by a
+one-hot register of the offered slot. The next offer is chosen twice from
+registers, once for an idle port and once for the offered response leaving,
+so the port's ``ready`` only selects between the two. A response that leaves
+the other port releases its waiters one edge later. A new response goes
+straight to the offer register of an idle port when nothing older of its
+queue waits, which keeps the hit latency at 6 cycles.
+
+Responses of one queue therefore leave in arrival order across both ports,
+and a response waits while an older response of its queue waits on the other
+port. Responses of different queues can leave a port out of arrival order,
+because a later response of another queue passes one that waits.
 
 Memories
 --------
@@ -154,9 +207,10 @@ never share a slot generation.
 
 A key fill reuses the way that already holds the key, without a new
 generation. Otherwise it takes an invalid way, else the way named by a toggle,
-and increments that slot's generation. A way whose next generation would enter
-a half with a pending sweep is skipped, and if both are skipped the key is not
-filled and the later translation fill is dropped. A translation fill takes the
+and increments that slot's generation. A way whose next generation would cross
+into the other half while its slot waits for a sweep or is in the running pass
+is skipped, and if both are skipped the key is not filled and the later
+translation fill is dropped. A translation fill takes the
 page's own way, else the first invalid way, else the way of a 2-bit turn
 counter. A table result reads its key set again in its own ARB cycle and
 fills only if its key slot's tag still holds the same key and generation.
@@ -173,8 +227,9 @@ valid way whose key slot has ``in_pass`` set, and writes in its CMT hole. The
 pass ends five cycles after its last step.
 
 A generation step that would cross a half is blocked while ``need`` or
-``in_pass`` is set for its slot. Every translation that carried a generation
-value is thus cleared before the value comes round again. The sweep
+``in_pass`` is set for its slot. The key cache reads the flags of the set's
+two slots in KC, beside the macro access. Every translation that carried a
+generation value is thus cleared before the value comes round again. The sweep
 clears all translations of a swept slot, which loses at most the few filled
 since the crossing. A pass takes at most about 2,048 cycles under saturated
 hits.
@@ -186,14 +241,17 @@ Invalidation
 nothing else, apart from a held walk result, until KC to CMT and the result
 holder are empty. It then admits the invalidation in cycle t, pulses the
 walker's ``invalidate`` in t+1, keeps t+1 and t+2 free, writes the key tag in
-t+2 and admits the next operation in t+3. Every walk requested before the
+t+2 and admits the next operation in t+3. The last walk request before the
+command comes from CMT in t-1 and reaches the walker's input register on the
+edge that ends t, one edge before the pulse. Every walk requested before the
 command is then marked stale, and every request admitted after it reads the
 new tag. An invalidation costs about 7 cycles.
 
 ``INV_KEY`` clears the tag's valid bit and keeps the generation, which the
 next fill of the slot increments. ``INV_XLATE`` increments the generation and
-keeps the key. If that step would enter a half whose sweep is not done, it
-clears the valid bit instead. An invalidation therefore does not wait, and
+keeps the key. If that step would cross into the other half of the
+generation range while the slot waits for a sweep or is in the running pass,
+it clears the valid bit instead. An invalidation therefore does not wait, and
 the key is then read again on its next use.
 
 Order state, park store and replay
@@ -202,18 +260,23 @@ Order state, park store and replay
 Order state
 ~~~~~~~~~~~
 
-Every operation that names a queue reads its order word in ARB and writes it
-in CMT four edges later, changed or not. CMT corrects the word read with the
-writes made on the four edges since the read, the one on the read edge
-included, because the register file returns the old word on a collision. In
-TC the operation's queue is compared with the queue in CMT and with the three
-newest entries of a write history, and the result is registered as a one-hot
-select. In CMT the select picks the newest matching write, or the word read
-when none matches. The loop that must close in one cycle is history word 0,
-AND-OR select, decision, next word, history word 0.
+Every operation that names a queue reads its order word in ARB and decides
+in CMT four cycles later. Its new word, changed or not, enters a write history
+of five entries at the end of CMT, and the register file is written from the
+newest entry on the next edge. The late decision thus reaches only the
+history register. For a read in cycle t, the file does not yet show the
+words of the operations in CMT from t-1 to t+3. The word of t-1 is written on
+the read edge itself, and the register file returns the old word on such a
+collision. In TC the operation's queue is compared with the queue in CMT and
+with the four newest history entries, and the result is registered as a
+one-hot select of 5 bits. In CMT the select picks the newest matching write,
+or the word read when none matches. The loop that must close in one cycle is
+history word 0, AND-OR select, decision, next word, history word 0.
 
 CHK uses the domain from the word read in ARB without the bypass. A
-``SET_DOMAIN`` therefore keeps the four cycles after it free of admissions.
+``SET_DOMAIN`` therefore keeps the five cycles after it free of admissions,
+since its word reaches the register file on the edge after CMT, and the first
+operation admitted after the holes reads the new domain.
 
 CMT acts on each kind of operation as follows, with the state S, head H and
 tail T taken after the bypass.
@@ -245,7 +308,8 @@ To advance from slot p, CMT frees p. If p is the tail the list is empty and
 the queue is ``OPEN``, with a stop notice if it was ``REPLAY``. Otherwise H
 becomes the link of p and the queue is ``REPLAY``, with a tail notice if it
 was already ``REPLAY`` and a pending notice if not. The link of p is read in
-TC and corrected in CMT with the link write of the previous cycle. A walk
+CHK. TC and then CMT each correct it with the link write that CMT made in the
+cycle before. A walk
 result whose queue is not in the state that expects it is dropped, and a key
 result then also releases its walk slot.
 
@@ -256,19 +320,23 @@ Each parked request takes one slot of the two fakeram_256x128 macros, and its
 next-slot link sits apart in a 512 x 9 flop array. An append writes the
 request into its own slot and the new link into the old tail's link flop. A
 link write from CMT is registered and applied one edge later, and both link
-read ports (for CMT and for the replay unit) forward that pending write.
+read ports (for CMT and for the replay unit) forward that pending write. The
+port for CMT takes the slot from KC and registers two one-hot decodes of it,
+32 groups and 16 entries, so that the read in CHK is two AND-OR levels
+instead of a 512:1 select.
 
 Writes pass through a five-entry write buffer. Reads have priority on the
 macro ports, the oldest buffered write drains in a cycle in which its macro is
 not read, and a read takes the newest buffered write of its slot. A port
 request takes a write-buffer credit at admission (see Credits).
 
-Free slots are kept in a 512-bit map and an eight-entry ready list. Freed
-slots return one edge after CMT, to the ready list if it has room and
-otherwise to the map. A two-step picker refills the ready list, choosing a
-group of 16 from a summary one edge old and then the first free slot of that
-group in the current map. An empty pool sets ``PARK_FULL`` and closes both
-request ports.
+Free slots are kept in a 512-bit map and an eight-entry ready list. A slot
+freed at CMT is registered and goes on the next edge to the ready list if it
+has room and otherwise to the map. A two-step picker refills the ready list,
+choosing a group of 16 from a summary one edge old and then the first free
+slot of that group in the current map. An empty pool sets ``PARK_FULL`` and
+closes both request ports. The count behind ``PARK_FULL`` takes a freed slot
+from the same register, on the edge on which the slot enters the pool.
 
 Replay and the tail hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,16 +344,16 @@ Replay and the tail hand-over
 The replay unit reads the park store for the head of a walk result, then the
 head named by a waiting ``RESOLVE``, then the list being replayed. It replays
 one queue at a time. A queue that becomes ``REPLAY`` sets its bit in a
-1,024-bit pending mask, scanned 32 bits a cycle. The unit fetches the picked
-queue, and the start notice gives it the head and newest tail from the order
-word. It then reads the slot at its cursor with that slot's link and sends
-each request through a three-entry queue to the arbiter. It never reads past
-the newest tail that CMT has given it. CMT hands over the tail on every append
-to a ``REPLAY`` queue and on every head advance. When a new tail arrives while
-the unit waits at the old one, it resumes through the link of the old tail. A
-hand-over that does not change the tail is ignored, and the link flop of a
-released slot is not read. A stop notice for the replayed queue flushes the
-unit's queue of replayed requests.
+1,024-bit pending mask. The unit fetches the picked queue, and the start
+notice gives it the head and newest tail from the order word. It then reads
+the slot at its cursor with that slot's link and sends each request through a
+three-entry queue to the arbiter. It never reads past the newest tail that CMT
+has given it. CMT hands over the tail on every append to a ``REPLAY`` queue
+and on every head advance. When a new tail arrives while the unit waits at the
+old one, it resumes through the link of the old tail. A hand-over that does
+not change the tail is ignored, and the link flop of a released slot is not
+read. A stop notice for the replayed queue flushes the unit's queue of
+replayed requests.
 
 Deferred walks
 ~~~~~~~~~~~~~~
@@ -299,6 +367,20 @@ another miss took the slot first. This cannot deadlock, because a deferred
 queue has no walk in flight and nothing else changes its state. There is no
 fairness reservation, and a deferred queue can wait while new misses keep
 taking every freed slot.
+
+Fetch scan
+~~~~~~~~~~
+
+The pending and deferred masks are scanned in two steps. The unit registers
+the 32-bit words of one group of both masks with the group's number, and in
+the next cycle it finds the first set bit of those words, counting deferred
+bits only while the walker reports a free slot. A pick registers the fetch,
+and the picked bit is cleared one edge later from a register. A bit is never
+picked twice, because the next pick waits for the start notice of this fetch,
+at least six cycles later. The scan stays on a group with a set bit while the
+unit replays a list or waits for a fetch, and moves to the next group after a
+pick. A group without a set bit is left for the group of a new pending or
+deferred notice, if one has arrived, and otherwise for the next group.
 
 Credits
 ~~~~~~~
@@ -319,10 +401,12 @@ all other kinds  nothing
 
 A write-buffer credit otherwise returns when its entry drains. Each response
 port has eight credits, which come back at CMT when no response is enqueued
-and otherwise when the response leaves the port. A returned credit is usable
-from the next cycle. With the park store full, both request ports wait while
-replays, walks and resolutions go on, and the store drains once the driver
-resolves faults.
+and otherwise when the response leaves the port. Both kinds of return are
+registered before they are counted, and each port's count keeps a registered
+flag that tells whether a credit is free. A credit returned in cycle t can
+therefore be taken in t+2. With the park store full, both request ports wait
+while replays, walks and resolutions go on, and the store drains once the
+driver resolves faults.
 
 Walker
 ------
@@ -334,7 +418,15 @@ Each slot holds its state, kind, stale flag, queue, head slot, access, key
 index and entry, key slot and generation, line address and line buffer index.
 Only the state and the stale flag are reset. CMT starts a walk in the lowest
 free slot with op 0 (key walk) or op 1 (table walk with the cached key entry),
-continues a key walk with op 2 and releases a slot with op 3.
+continues a key walk with op 2 and releases a slot with op 3. The request is
+registered at the walker's input, and the walker acts on it one cycle after
+CMT.
+
+``slot_free`` is a register. It is high when a slot stays free after the
+request in the input register has taken its slot, and when a new walk request
+enters that register on the same edge, it needs two such slots. A walk
+requested in CMT while ``slot_free`` is high therefore always finds a slot,
+and a slot freed on an edge counts one cycle later.
 
 =================  ===========================================  ==========================================
 state              meaning                                      left by
@@ -407,7 +499,7 @@ thus does not block the others. The replay unit takes a result into a one-entry
 holder, reads the head's park slot in the same cycle and offers result and
 head to the arbiter two cycles later. A decode read starts only when the
 result register is empty, which spaces results three cycles apart. Without
-contention a table hit is offered about 7 cycles after its request, and a
+contention a table hit is offered about 8 cycles after CMT requests it, and a
 returned beat 5 cycles after ``axi_rvalid``.
 
 Stale walks and ``INV_BUSY``
@@ -415,8 +507,9 @@ Stale walks and ``INV_BUSY``
 
 On the ``invalidate`` pulse every line tag is cleared and the lookup and
 decode stages are emptied. A slot in ``LOOKUP``, ``WAIT_READ``, ``READY`` or
-``RESULT``, and a walk request taken on that edge, return at once to
-``WAIT_READ`` of the key line and drop key entry and line address. A slot in
+``RESULT``, and a walk started from the input register on that edge, return
+at once to ``WAIT_READ`` of the key line and drop key entry and line address.
+A slot in
 ``OUTSTANDING`` or ``WAIT_CONTINUE`` is marked stale, discards its beat or
 refuses its op 2, and then restarts from its key read. The key entry and its
 checks thus come from host memory afresh.
@@ -425,8 +518,7 @@ checks thus come from host memory afresh.
 flops. It is high from the cycle after the pulse until the last beat that was
 due at the invalidation has been registered, and a slot picked for AR but not
 yet handshaken counts as outstanding. ``FLUSH_LINES`` clears the line tags
-only. ``slot_free`` is registered, and a slot freed on an edge counts one
-cycle later.
+only.
 
 Faults, events and the fault tag
 --------------------------------
@@ -439,7 +531,8 @@ its event entry, since the checks come before the page entry.
 
 CMT writes the event record (the interface document, section Faults and
 events) into the eight-entry event queue, whose entry was reserved when the
-result entered the holder. ``FAULTS`` counts events as they leave the port.
+result entered the holder. ``FAULTS`` counts each event from a register one
+cycle after it leaves the port, which keeps ``evt_ready`` off the counter.
 
 The fault tag is a 4-bit counter in CMT that resets to 0, goes into bits
 127:124 of each event and advances after it. The tag is also written into a
@@ -452,7 +545,9 @@ becomes ``FAULTED`` only through an event, which writes its tag first.
 
 The replay unit reads the head that a waiting ``RESOLVE`` names, the arbiter
 admits the resolution with that head's port, and the command is acknowledged
-on admission.
+on admission. A resolution acts only if its queue is ``FAULTED``, its slot is
+the head and its tag equals the stored one. Any other resolution is noted in a
+register and counted in ``DROPPED`` one cycle after its CMT.
 
 Control
 -------
@@ -500,10 +595,13 @@ change while the request is up, and it cannot be torn.
 Status crosses back in a four-phase loop of its own. The ``pclk`` side raises
 a snapshot request, the ``clk`` side captures 36 bits of core status into a
 clock-gated hold register and acknowledges, the ``pclk`` side loads its copies
-and drops the request, and the ``clk`` side drops the acknowledge. A round
-takes about 6 to 8 ``pclk`` cycles. Only a copy requested after the command's
-acknowledge was seen can end ``CMD_BUSY``, and its capture is therefore later
-than the command's transfer. The constraints bound both crossings to one
+and drops the request, and the ``clk`` side drops the acknowledge. Each
+``pclk`` step waits two edges for its synchroniser, and the ``clk`` side
+answers within one ``pclk`` period. At the rated clocks a round therefore
+takes six ``pclk`` cycles, and the copies are refreshed every six cycles.
+Only a copy requested after the command's acknowledge was seen can end
+``CMD_BUSY``, and its capture is therefore later than the command's
+transfer. The constraints bound both crossings to one
 ``clk`` period of datapath delay and exclude them from hold checks.
 
 Resets of each domain
@@ -541,10 +639,12 @@ Reset sweep
 After ``rst_n`` is released the arbiter runs 512 sweep operations, one a
 cycle, and admits nothing else. Operation i clears key tag set i 7:0 in both
 ways (written in ARB), translation tag set i 7:0 in all four ways (written in
-CHK) and order row i 8:2 of bank i 1:0 in both halves (written in CMT). Each
-cache set is cleared twice. ``SWEEP`` stays 1 until five cycles after the last
-operation, and the request ports open once it has fallen and ``ENABLE`` has
-been taken.
+CHK) and order row i 8:2 of bank i 1:0 in both halves (written one edge after
+CMT). Each cache set is cleared twice. ``SWEEP`` is 1 for 517 cycles, the 512
+operations and five more. The last order row is written at the end of the
+fifth cycle after its operation, and the first read after the sweep comes in
+the sixth. The request ports open once ``SWEEP`` has fallen and ``ENABLE``
+has been taken.
 
 Clocking
 --------
@@ -553,20 +653,26 @@ Clocking
 crossing, and ``clk`` drives everything else, the 19 macros included. In mode
 ``scan_shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
-Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``mtt_clock_gate``,
-with ``scan_en`` on the test enable, and every gated clock runs during shift.
-The gates serve the payloads of KC, CHK, TC and CMT (each opened by the valid
-entering the stage) and the order word carried to CMT, the park write buffer,
-the replay unit's holder, heads and queue, the event entries, the ``ARG`` and
-command registers on both clocks, and the status hold. Each feedthrough stage
-gates its 576 data and byte-enable bits by its incoming write-valid bit
-(``ftin_side[0]``, then stage 1's bit 0).
+Clock gates are the kit's ``ICGx1_ASAP7_75t_R``, and every gated clock runs
+during shift. The RTL places its own gates behind ``mtt_clock_gate``, with
+``scan_en`` on the test enable. They serve the payloads of KC, CHK, TC and CMT
+(each opened by the valid entering the stage) and the order word carried to
+CMT, the park write buffer and read register, the replay unit's holder, heads
+and queue, the event entries, the ``ARG`` and command registers on both
+clocks, and the status hold. Each feedthrough stage gates its 576 data and
+byte-enable bits by its incoming write-valid bit (``ftin_side[0]``, then
+stage 1's bit 0).
+
+Elsewhere the RTL holds a payload with an enable, as in the walker, the skid
+buffers, the response queues and the flop arrays. Synthesis turns every group
+of four or more such flops that share an enable into a clock gate of the same
+cell, which removes the enable multiplexers. It ties the test enables of
+these gates low, and placement joins them to ``scan_en`` together with the
+scan flop swap. The synthesis gates take only flops without a reset.
 
 Valid bits and the 24 feedthrough sideband bits are clocked on every edge,
 because a stage gated by its own valid would repeat its last operation.
-Synchronisers, counters and the SRAM clock pins are never gated. The walker,
-the skid buffers and the response queues, whose port lists carry no
-``scan_en``, hold their payload with enable flops, as do the flop arrays.
+Synchronisers, counters and the SRAM clock pins are never gated.
 
 The clock tree starts at the ``clk`` pin on the south edge, in the channel
 between translation way 3 and the line buffer. The SRAM clock pins hang on the
@@ -578,13 +684,14 @@ M5 and M6 with a non-default rule, and only leaf nets use lower layers.
 Test
 ----
 
-The block has full scan. Every core flop maps to ``DFFHQNx1`` in synthesis
-and is swapped for its scan twin ``SDFHx1`` before placement, with ``scan_en``
+The block has full scan. Every core flop maps to ``DFFHQNx1`` in synthesis and
+is swapped for its scan twin ``SDFHx1`` before placement, with ``scan_en``
 connected then so that its buffer tree is placed with the logic (25,140 flops
-in the first placement run). Only the ``mtt_reset_sync`` flops have an
-asynchronous reset, and they stay off the chains. In ``test_mode`` each reset
-synchroniser passes its reset pin straight through, which gives the tester
-direct control of both resets.
+in the first placement run). The test enables of the clock gates that
+synthesis added are joined to ``scan_en`` in the same step. Only the
+``mtt_reset_sync`` flops have an asynchronous reset, and they stay off the
+chains. In ``test_mode`` each reset synchroniser passes its reset pin straight
+through, which gives the tester direct control of both resets.
 
 There are 16 chains. Fifteen hold the ``clk`` flops, about 1,700 each, and the
 sixteenth holds the ``pclk`` flops alone, so that no chain mixes clock
@@ -621,8 +728,10 @@ total                                  19     13,309.0
 
 The current outline comes from the first synthesis run, which counted 130,865
 cells of 17,382 um2 at ``NUM_WALKS`` = 16. The hand-off sheet estimated about
-50,000 cells. ``NUM_WALKS`` moves the count by only about 2,000 over its
-range, and the planned size is corrected rather than the design padded. With
+50,000 cells, and the plan sets ``NUM_WALKS`` within 8 to 24 to come nearest
+the estimate. The RTL and the flow therefore use ``NUM_WALKS`` = 8. The
+design is still about twice the estimate at that value, and the planned size
+is corrected rather than the design padded. With
 30,691 um2 at 52% the core needs 59,020 um2. The die is 349.92 x 174.96 um,
 and its core of 345.60 x 170.64 um gives 52.0%. The outline is being derived
 again from a newer synthesis by the same method, and the flow settings hold
@@ -780,11 +889,11 @@ interface               budget  inside  path inside the block
 ======================  ======  ======  ===========================================================================
 request data in         445 ps  636 ps  pin to the skid buffer entry, both at the west
 request ready out       445 ps  636 ps  ready register, reset gate, pin
-response out            500 ps  581 ps  output register, reset gate, pin
-response ready in       500 ps  581 ps  dequeue, entry shift, next output valid, credit count
+response out            500 ps  581 ps  offer registers, AND-OR of the offered slot, reset gate, pin
+response ready in       500 ps  581 ps  select of the next offer, slot valid bits, registered dequeue
 AXI out                 610 ps  471 ps  address register to pin, ``axi_arvalid`` through the reset gate
-AXI in                  610 ps  471 ps  ``axi_r*`` into the beat register, ``axi_arready`` to the read stage enables
-events out, ready in    445 ps  636 ps  entry 0 and reset gate to pin, ready to the queue shift and credits
+AXI in                  610 ps  471 ps  ``axi_r*`` into the beat register, ``axi_arready`` to the read stages and slots
+events out, ready in    445 ps  636 ps  entry 0 and reset gate to pin, ready to the queue shift, credits, send flag
 feedthrough in          500 ps  581 ps  117 um of M6 to stage 1, ``ftin_side[0]`` to the stage 1 clock gate
 feedthrough out         500 ps  581 ps  stage 2 to pin over 117 um
 APB in and out          4.0 ns  6.0 ns  address and write to ``apb_prdata`` and ``apb_pslverr`` in 2.0 ns
@@ -796,8 +905,20 @@ the design meets them, are the following:
 
 - The order read-modify-write is one cycle at full rate. The queue compares
   are made a stage early and registered as a one-hot select, which leaves CMT
-  the AND-OR select, the decision and the next word. The next word also feeds
-  the register-file write data, and CMT sits directly above the order banks.
+  the AND-OR select, the decision and the next word. The register file is
+  written a cycle later from the newest history entry, so the decision
+  drives only that register. The response word does not wait for the
+  decision, because only a resolution answers ``ABORTED``. The decision
+  reaches one slot's load enable, the valid bits and the offer register of
+  the response queue.
+- The ARB cycle carries the port head compares, the flat choice, the AND-OR
+  of the request word and the key and order macro addresses. Every flag at
+  the head of the choice is a register, and the key cache reads its sweep
+  flags in KC instead of ARB.
+- The fetch scan reads one 32-bit group of the masks into a register and
+  picks from it in the next cycle, and the link read for CMT starts from
+  registered one-hot decodes, so neither puts a 1,024:1 or 512:1 select on a
+  late address.
 - The translation tag compare and way select share the macro read cycle. The
   read costs 240 ps with derate (estimate), followed by four 34-bit compares
   and a 4:1 select of 64 bits. Bounds and status ranking run in parallel from
@@ -826,8 +947,10 @@ The table of the design review lists every fault found in the first plan
 with its fix and its test, and the protocol models document gives the models'
 findings and sizes. These decisions shaped the design:
 
-- CMT bypasses the four newest order writes, the read edge included. With
-  three, the pipeline model found a second list over a parked head.
+- CMT bypasses every order write that the register file does not yet show
+  to its read, the one on the read edge included. With one of them missing,
+  the pipeline model found a second list over a parked head. With the file
+  written one edge after CMT, these are the five newest writes.
 - The replay unit never reads past the newest tail handed over, resumes
   through the link of the old tail, and ignores an unchanged tail.
 - Each event carries a fault tag that ``RESOLVE`` quotes. With queue and slot
@@ -839,13 +962,18 @@ findings and sizes. These decisions shaped the design:
   own slot. Results need no walk-queue entry, and misses without a slot are
   deferred.
 - Fills write in a hole two cycles after their read, one every three cycles.
-- The request and response queues order across ports by ages that saturate
-  (at 4 and 16). Raw stamps failed in their unit tests when one port waited.
+- The request ports keep their order across ports by four registered flags
+  that tell which waiting entry arrived first. Arrival stamps put a compare
+  of stamps in front of the ARB choice.
+- A response stays in its slot until it leaves, and it waits only for older
+  responses of its own queue. In a queue per port in arrival order, a
+  response that waited for the other port held back every later response of
+  other queues (case M2 of the design review).
 - The port handshakes are gated by the core reset synchroniser.
 
 The RTL settles three points differently from the pipeline model. A fetch of
 a deferred queue holds no walk slot and looks its head up afresh, the form of
 the message model, and may be deferred again. A port request takes its park
 slot in ARB and returns it at CMT if not parked, and a response credit
-returned at CMT is usable from the next cycle rather than the same edge. Both
-of these reserve more than the model does.
+returned at CMT is usable two cycles later rather than on the same edge.
+Both of these reserve more than the model does.

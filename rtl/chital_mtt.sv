@@ -1,7 +1,7 @@
 // Chital-MTT top
 
 module chital_mtt #(
-  parameter int NUM_WALKS = 16
+  parameter int NUM_WALKS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

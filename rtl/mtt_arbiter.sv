@@ -138,8 +138,8 @@ module mtt_arbiter (
   logic        cmd_resolve;
   logic        pipe_empty;
 
-  logic [3:0]  hole;
-  logic [3:0]  hole_add;
+  logic [4:0]  hole;
+  logic [4:0]  hole_add;
   logic [1:0]  recent_fill;
   logic        spacing_ok;
   logic [2:0]  sweep_wait;
@@ -330,24 +330,24 @@ module mtt_arbiter (
 
   // Mark the holes that an admitted operation needs
   always_comb begin
-    hole_add = 4'b0000;
+    hole_add = 5'b00000;
     if (take_invalidate) begin
-      hole_add = 4'b0011;
+      hole_add = 5'b00011;
     end else if (take_set_domain) begin
-      hole_add = 4'b1111;
+      hole_add = 5'b11111;
     end else if (fill_op) begin
-      hole_add = 4'b0010;
+      hole_add = 5'b00010;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hole <= 4'b0000;
+      hole <= 5'b00000;
       recent_fill <= 2'b00;
       sweep_wait <= 3'd0;
       last_rx <= 1'b0;
     end else begin
-      hole <= {1'b0, hole[3:1]} | hole_add;
+      hole <= {1'b0, hole[4:1]} | hole_add;
       recent_fill <= {recent_fill[0], fill_op};
       if (take_sweep || !sweep_request) begin
         sweep_wait <= 3'd0;

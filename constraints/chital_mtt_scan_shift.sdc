@@ -1,0 +1,76 @@
+# Chital-MTT scan shift mode
+# Times in ps, loads in fF.
+
+# Core clock
+create_clock -name clk -period 10000 [get_ports clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Clock margins
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs further
+# Their Liberty has only a typical view, which is read at the slow and fast corners alike.
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128 */fakeram7_256x34 */fakeram_256x64 */fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Hold scan shift and test bypass on
+# Shift mode: every scan flop takes its scan input, every clock gate is open, and the reset synchronisers pass
+# rst_n and presetn straight through.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Scan chains
+# A quarter of the shift period each way leaves the tester's skew on top of the block's own insertion delay.
+set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Core ports
+# They carry no traffic while shifting, so they take the tester's budget of the scan ports.
+set core_inputs [get_ports {txreq_* rxreq_* txrsp_ready rxrsp_ready axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast evt_ready ftin_*} -filter "direction == input"]
+set core_outputs [get_ports {txreq_ready rxreq_ready txrsp_* rxrsp_* axi_ar* axi_rready evt_valid evt_data[*] ftout_*} -filter "direction == output"]
+set_input_delay {*}$core -max 2500 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2500 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB ports
+set_input_delay {*}$apb -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 2500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Bound the resets to one shift period
+# With the test bypass on, both reach the registers straight from their ports, which the tester holds steady
+# through shift, so only their reach is bounded and no hold check applies.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Bound the command and status crossings to one shift period
+# The two clocks are still unrelated in shift, and no chain crosses between them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,113 @@
+# Chital-MTT flow rules
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/settings.mk
+
+export FLOW_DIR := $(BUILD)/flow
+export RUN_LIB_DIR := $(FLOW_DIR)/lib
+export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+export SYNTH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FUNC := constraints/chital_mtt_func.sdc
+export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
+export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
+
+export QT_QPA_PLATFORM := offscreen
+OPENROAD := openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
+LOGS := $(FLOW_DIR)/logs
+
+.PHONY: synth floorplan global place check-floorplan-bad flow-clean FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_5_rules.odb
+global: $(FLOW_DIR)/3_1_global.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Record the content of a stage's inputs; the stamp changes only when that content does
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Unpack the slow- and fast-corner libraries at run time
+LIB_CORNERS := SS FF
+LIB_SOURCES := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(LIB_CORNERS),$(foreach group,$(CELL_LIB_GROUPS),\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst VT_CORNER,$(vt)_$(corner),$(group)).lib*))))
+LIB_TARGETS := $(patsubst %.gz,%,$(addprefix $(RUN_LIB_DIR)/,$(notdir $(LIB_SOURCES))))
+
+$(RUN_LIB_DIR)/%.lib: | $(RUN_LIB_DIR)
+	@src=$(PLATFORM_DIR)/lib/NLDM/$*.lib; if [ -f $$src.gz ]; then gzip -dc $$src.gz > $@; else cp $$src $@; fi
+
+$(RUN_LIB_DIR):
+	@mkdir -p $@
+
+# Synthesis
+SYNTH_VARS := DESIGN_TOP SYNTH_FILES NUM_WALKS SYNTH_VT ABC_DELAY_PS ABC_LOAD_FF DONT_USE_CELLS TIE_HI TIE_LO MACRO_LIBS
+
+$(FLOW_DIR)/1_synth.stamp: FORCE
+	$(call stamp,flow/synth.tcl $(SYNTH_FILES),$(SYNTH_VARS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(LIB_TARGETS)
+	@echo "flow: synthesis"
+	@start=$$(date +%s); yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl || exit 1; \
+	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
+	@tail -n 40 $(FLOW_DIR)/reports/synth_stat.txt | grep -E "cells|Chip area" | head -4
+
+# Floorplan stages, each from the previous checkpoint
+FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS SITE DIE_WIDTH DIE_HEIGHT CORE_MARGIN
+MACRO_VARS := MACRO_HALO MACRO_ROW_HALO_Y
+PINS_VARS :=
+RULES_VARS :=
+PDN_VARS := M5_STRAP_PITCH M6_STRAP_PITCH M8_STRAP_PITCH M9_STRAP_PITCH
+PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETUP_MARGIN_PS MACRO_LIBS
+
+$(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,flow/floorplan.tcl $<,$(FLOORPLAN_VARS))
+$(FLOW_DIR)/2_2_macros.stamp: $(FLOW_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp,flow/macros.tcl $<,$(MACRO_VARS))
+$(FLOW_DIR)/2_3_pins.stamp: $(FLOW_DIR)/2_2_macros.odb FORCE
+	$(call stamp,flow/pins.tcl $<,$(PINS_VARS))
+$(FLOW_DIR)/2_4_pdn.stamp: $(FLOW_DIR)/2_3_pins.odb FORCE
+	$(call stamp,flow/pdn.tcl $<,$(PDN_VARS))
+$(FLOW_DIR)/2_5_rules.stamp: $(FLOW_DIR)/2_4_pdn.odb FORCE
+	$(call stamp,flow/rules.tcl $<,$(RULES_VARS))
+$(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_5_rules.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/global.tcl flow/rules.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_1_global.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/place.tcl flow/rules.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.stamp
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_2_macros.stamp
+$(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_3_pins.stamp
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_4_pdn.stamp
+$(FLOW_DIR)/2_5_rules.odb: $(FLOW_DIR)/2_5_rules.stamp
+$(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.stamp
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+
+stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
+
+$(FLOW_DIR)/%.odb:
+	@echo "flow: $*"
+	@start=$$(date +%s); $(OPENROAD) $(stage_script) > $(LOGS)/$*.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$*.log; exit 1; }; \
+	  echo "flow: $* took $$(( $$(date +%s) - start )) s"
+	@grep -h "^flow:" $(LOGS)/$*.log || true
+
+# Show that the floorplan check fails on a bad database, for the faults put in
+check-floorplan-bad: $(FLOW_DIR)/3_1_global.odb
+	@echo "flow: floorplan check with tests/cases/floorplan_bad.py must fail"
+	@python3 scripts/check_floorplan.py --odb $(FLOW_DIR)/3_1_global.odb --settings flow/settings.mk \
+	    --edit tests/cases/floorplan_bad.py > $(LOGS)/check_floorplan_bad.log 2>&1; status=$$?; \
+	  grep "MISS" $(LOGS)/check_floorplan_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "flow: the check ended with $$status, not a plain failure"; exit 1; fi; \
+	  for fault in "not flipped about x" "not in the south row" "txreq_valid on M4"; do \
+	    grep -q "MISS.*$$fault" $(LOGS)/check_floorplan_bad.log || { echo "flow: the check missed: $$fault"; exit 1; }; \
+	  done; echo "flow: the bad floorplan was caught"
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+.DELETE_ON_ERROR:

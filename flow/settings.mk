@@ -1,0 +1,52 @@
+# Chital-MTT flow settings
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAMES = fakeram7_256x32 fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SITE = asap7sc7p5t
+export CELL_LIB_GROUPS = AO_VT_CORNER_nldm_211120 INVBUF_VT_CORNER_nldm_220122 OA_VT_CORNER_nldm_211120 \
+	SEQ_VT_CORNER_nldm_220123 SIMPLE_VT_CORNER_nldm_211120
+
+# Synthesis
+# LVT is listed first, so flops and tie cells are LVT; ABC may pick RVT or SLVT where they are faster.
+export NUM_WALKS ?= 8
+export SYNTH_VT = LVT RVT SLVT
+# The delay target leaves about 300 ps of the 1111 ps period for flop overhead, wires and uncertainty.
+export ABC_DELAY_PS = 800
+export ABC_LOAD_FF = 3.9
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx1. The fractional-drive cells are barred as in the kit's own flow.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+export TIE_HI = TIEHIx1_ASAP7_75t_L H
+export TIE_LO = TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+# The outline is sized from the synthesis at NUM_WALKS = 8 with clock gating (run 02): 96,747 cells of
+# 14,429 um2 and 19 macros of 13,309 um2 by their LEF footprint. At 52% the core needs 53,342 um2. A 2:1 die
+# with a 2.16 um margin and a height on the 0.54 um grid of row pairs gives 332.64 x 166.32 um, a core of
+# 328.32 x 162.00 um and 52.2%. The margin is a whole number of rows and of M4 tracks, so macros flush with
+# the core keep their pins on tracks.
+export CORE_UTILISATION = 52
+export DIE_WIDTH = 332.64
+export DIE_HEIGHT = 166.32
+export CORE_MARGIN = 2.16
+
+# Macros
+export MACRO_HALO = 1.0
+export MACRO_ROW_HALO_Y = 1.08
+
+# Power grid
+export M5_STRAP_PITCH = 5.4
+export M6_STRAP_PITCH = 10.8
+export M8_STRAP_PITCH = 21.6
+export M9_STRAP_PITCH = 21.6
+
+# Placement
+# Repair may size scan flops, so only the fractional-drive cells and DFFHQx4 stay barred.
+export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+export PLACE_DENSITY = 0.62
+export TAP_DISTANCE = 25
+export SETUP_MARGIN_PS = 0

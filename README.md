@@ -1,0 +1,72 @@
+# Chital-MTT
+
+Chital-MTT is the memory key translation and protection walker of an RDMA
+SmartNIC. It takes DMA requests on two request ports (transmit and receive),
+checks each memory key against its protection domain, rights and region,
+translates the virtual page through a key cache and a translation cache, and
+walks the host's key and translation tables over an AXI4 read master on a
+miss. A request whose page is not mapped is parked, with every later request
+of its queue, until the driver resolves the fault over APB; other queues keep
+flowing. One block serves all 1,024 queues. It also carries the 600-bit
+host-DMA write bus from west to east through two register stages.
+
+The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
+by the project's own Yosys and OpenROAD Tcl flow driven by make.
+
+![Placed layout](runs/layout_placed.png)
+
+**Status: not signed off.** The design is placed; clock tree, routing and a
+whole sign-off run have not been done yet. Open items stand in
+`signoff/pending`.
+
+## Targets
+
+| target | limit | measured | run |
+|---|---|---|---|
+| hit latency | at most 7 cycles | TBD | bench `workload` |
+| feedthrough latency | exactly 2 cycles | TBD | bench `workload` |
+| translations per cycle on hits | at least 1.0 | TBD | bench `workload` |
+| setup at SS, placed | WNS no worse than -56 ps | TBD | runs |
+| setup and hold, every mode and corner, routed | met | not run | |
+| SLVT share | at most 32% of cells | TBD | runs |
+| static IR drop | at most 2% per rail | not run | |
+| clock trunk wire below M5 | zero | not run | |
+| block shapes on reserved M7 tracks | zero | not run | |
+| cells | about 50,000 (estimate) | TBD | runs |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` has the behavioural models of the two macros that the kit ships without one |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model and its self-test |
+| `protocol/` | Murphi models of the ordering and replay protocol |
+| `constraints/` | SDC for the modes `func` and `scan_shift` |
+| `flow/` | synthesis, floorplan, macro, pin, rules, power grid and placement scripts, and their settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | test inputs (`cases/`) |
+
+## Tools
+
+The project needs the tools installed on an ASAP7 flow machine: Yosys (with
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
+`signoff` command, which is the project's sign-off. The Murphi models need
+`rumur` (Debian package), which `.ci/run` installs.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | what CI runs: the reference model's self-test, `signoff` lock, design, bench and mutants, the flow through global placement, `signoff --early` on it, and the floorplan check with its failing case |
+| `make bench` | the testbench under `signoff` |
+| `make lint` | Verilator lint of the RTL |
+| `make model` | both Murphi models (outside CI, about five minutes) |
+| `make synth`, `make floorplan`, `make place` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+`build/` holds every generated file. Set `THREADS` to pin the thread count of
+each tool.
