@@ -2050,6 +2050,8 @@ module chital_mtt_tb;
         end
 
     note("one queue on both ports with a response port stalled (M2)");
+    // Warm the pages again: earlier sections evict some of them, and a walk would outlast the window below
+    warm(HIT_KEY, 40);
     txrsp_ready_pct = 0;
     answered_before = queue_answered[9];
     other_before = queue_answered[44];
