@@ -304,6 +304,20 @@ of such a beat is never used, and the request faults.
 must be reset with ``rst_n``: a beat that returns after a core reset carries an
 id that a new walk may already use.
 
+A table walk whose line is held in the line buffer, and whose entry in that
+line would not fault, issues no AXI read. Key walks always read their line.
+The line buffer has 64 places. Each beat that returns with an OKAY response
+for a walk that is not stale, key line or table line, is written into the
+place that a round-robin pointer names, and the pointer then moves on to the
+next place. It skips places whose lines walks are still reading. The place
+that the pointer names holds no line, so no walk can find a line that is about
+to be overwritten. A table line stays held until the pointer reaches its place
+again, or until an invalidation command or ``FLUSH_LINES`` clears the line
+buffer. While walks run one at a time, a table line is therefore held until 63
+more lines have been read, and the buffer holds every table line among the 63
+lines read last. A walk that finds its line held but its entry faulting reads
+the line from host memory again, and the held copy is dropped.
+
 Behaviour on a request
 ----------------------
 
@@ -621,6 +635,13 @@ are gated by the asynchronously asserted reset. The first access on any port
 in the first cycle after its reset ends is served normally, except that the
 first APB access after ``presetn`` rises may see wait states until the
 synchroniser has released the APB side.
+
+Each reset pin passes through a synchroniser on its own clock, which releases
+the reset on the second rising edge of that clock after the pin rises. With
+``test_mode`` = 1 both reset synchronisers pass their reset straight through,
+so that a tester controls both resets directly. The core and the APB side then
+leave reset as soon as the pin rises, two edges earlier than in functional
+mode.
 
 Limits of the design
 --------------------

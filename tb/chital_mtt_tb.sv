@@ -637,11 +637,15 @@ module chital_mtt_tb;
   // Check that no port takes a transfer in reset
   int core_reset_edges = 0;
   int core_run_edges = 0;
+  int rready_late_edges = 0;
+  longint first_open_cycle = -1;
   bit core_started = 1'b0;
   always @(posedge clk) begin : core_reset_monitor
     if (!rst_n) begin
       core_reset_edges++;
       core_run_edges = 0;
+      rready_late_edges = 0;
+      first_open_cycle = -1;
       if ((core_started || core_reset_edges > 4) && (txreq_ready || rxreq_ready))
         fail($sformatf("request port ready (tx %0d rx %0d, valid tx %0d rx %0d) at edge %0d with rst_n low",
                        txreq_ready, rxreq_ready, txreq_valid, rxreq_valid, core_reset_edges));
@@ -653,6 +657,8 @@ module chital_mtt_tb;
       core_started = 1'b1;
       core_run_edges++;
       if (core_run_edges > 4 && !axi_rready) fail("axi_rready is low while the core is out of reset");
+      if (core_run_edges <= 4 && !axi_rready) rready_late_edges++;
+      if (first_open_cycle < 0 && txreq_ready) first_open_cycle = cycle;
     end
   end
 
@@ -1454,7 +1460,9 @@ module chital_mtt_tb;
   // misses: walks, fills, cold bursts, miss storm, same key set (R4, R5, R7)
 
   task automatic test_misses();
+    localparam int REUSE_KEY = 24'h07A0EE;
     int warm_keys[$];
+    longint reads_before;
     int burst_keys[$];
     int storm_keys[$];
     int first_line_reads;
@@ -1491,6 +1499,29 @@ module chital_mtt_tb;
     foreach (warm_keys[k]) first_line_reads += axi_reads_of(line_of_page(warm_keys[k], 0));
     note($sformatf("first table lines of 8 keys read %0d times for 32 first-touch pages", first_line_reads));
     if (first_line_reads != 8) fail("walks read a table line again that the line buffer holds");
+
+    note("line reuse: 72 table lines read one at a time, each used by a later walk on another queue");
+    axi_latency_min = 2;
+    axi_latency_max = 6;
+    make_key(REUSE_KEY, 288);
+    for (int m = 0; m < 72; m++) begin
+      send(1'(m), make_request(16, REUSE_KEY, 4 * m));
+      wait_answered();
+      reads_before = axi_total_reads;
+      send(1'(m + 1), make_request(17, REUSE_KEY, 4 * m + 1));
+      wait_answered();
+      if (axi_total_reads != reads_before)
+        fail($sformatf("a walk read table line %0d again right after another walk had read it", m));
+    end
+
+    note("the 63 lines read last are still held: one more walk on each");
+    reads_before = axi_total_reads;
+    for (int m = 9; m < 72; m++) send(1'(m), make_request(18 + m % 2, REUSE_KEY, 4 * m + 2));
+    wait_answered();
+    if (axi_total_reads != reads_before)
+      fail($sformatf("walks on the 63 table lines read last made %0d AXI reads", axi_total_reads - reads_before));
+    axi_latency_min = 5;
+    axi_latency_max = 80;
 
     note("cold burst of 32 key misses on distinct queues (R4)");
     for (int i = 0; i < 32; i++) begin
@@ -2555,6 +2586,38 @@ module chital_mtt_tb;
     send(1'b1, make_request(2, keys[1], 2));
   endfunction
 
+  // Release a core reset with ENABLE sent at once, then count the edges until axi_rready and the ports open
+  task automatic timed_core_reset(int first_queue, int last_queue, output longint open_cycles, output int late_edges);
+    wait_answered();
+    core_reset(10);
+    command(OP_ENABLE, 1);
+    while (first_open_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - core_release_cycle > 5000) begin
+        fail("ports stayed closed after the sweep and ENABLE");
+        break;
+      end
+    end
+    @(negedge clk);
+    open_cycles = first_open_cycle - core_release_cycle;
+    late_edges = rready_late_edges;
+    set_key_base(KEY_BASE);
+    for (int q = first_queue; q <= last_queue; q++) set_domain(q, MAIN_DOMAIN);
+  endtask
+
+  // Release presetn and look at apb_pready just after the next pclk edge
+  task automatic check_apb_release(logic expected);
+    logic [31:0] value;
+    apb_reset(3);
+    @(posedge pclk);
+    #1;
+    if (apb_pready !== expected)
+      fail($sformatf("apb_pready is %b one pclk edge after presetn rose, with test_mode %0d", apb_pready, test_mode));
+    last_opcode = OP_NOP;
+    apb_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %h after presetn, with test_mode %0d", value, test_mode));
+  endtask
+
   task automatic test_resets();
     int keys[$];
     longint answered_before;
@@ -2852,6 +2915,10 @@ module chital_mtt_tb;
     longint events_before;
     longint valid_cycles_before;
     longint reads_before;
+    longint functional_open;
+    longint test_open;
+    int functional_late;
+    int test_late;
     logic [8:0] slot;
     start(0, 7);
     make_key(IDLE_KEY, 8);
@@ -2936,6 +3003,35 @@ module chital_mtt_tb;
         ft_out_beats != beats_before)
       fail("an output moved while every input was idle");
     check_counters();
+
+    note("core reset in functional mode, ENABLE sent at once");
+    timed_core_reset(0, 7, functional_open, functional_late);
+    note($sformatf("axi_rready low on %0d edges after the release, ports open %0d cycles after it", functional_late,
+                   functional_open));
+    if (functional_late != 2)
+      fail($sformatf("axi_rready was low on %0d edges after rst_n rose, expected 2", functional_late));
+    warm(IDLE_KEY, 0);
+
+    note("test mode: the core keeps running, then a core reset passes straight through");
+    @(negedge clk);
+    test_mode = 1'b1;
+    warm(IDLE_KEY, 1);
+    timed_core_reset(0, 7, test_open, test_late);
+    note($sformatf("axi_rready low on %0d edges after the release, ports open %0d cycles after it", test_late,
+                   test_open));
+    if (test_late != 0) fail($sformatf("with test_mode 1, axi_rready was low on %0d edges after rst_n rose", test_late));
+    if (test_open != functional_open - 2)
+      fail($sformatf("with test_mode 1 the ports opened %0d cycles after rst_n rose, expected %0d", test_open,
+                     functional_open - 2));
+    warm(IDLE_KEY, 2);
+
+    note("test mode: an APB reset passes straight through, then back to functional mode");
+    check_apb_release(1'b1);
+    @(negedge clk);
+    test_mode = 1'b0;
+    check_apb_release(1'b0);
+    warm(IDLE_KEY, 3);
+    check_counters();
   endtask
 
   // generation: one key set thrashed through a generation wrap with saturated hits (M3, X6)
@@ -3013,7 +3109,7 @@ module chital_mtt_tb;
     while (command_busy) @(posedge clk);
 
     note("one key slot driven through its generation range by INV_KEY and refills, each page remapped after use (X6)");
-    make_key(WRAP_KEY, 128);
+    make_key(WRAP_KEY, 136);
     make_key(WRAP_KEY + 24'h1000, 4);
     send(1'b0, make_request(13, WRAP_KEY + 24'h1000, 0));
     wait_answered();
@@ -3021,6 +3117,14 @@ module chital_mtt_tb;
       send(1'(j), make_request(14, WRAP_KEY, j % 128, j % 64, 16));
       send(1'(j + 1), make_request(13, WRAP_KEY + 24'h1000, j % 4));
       wait_answered();
+
+      // Use pages 128 to 135 once in the first round and remap them, then again after 256 key refills.
+      // Only the key refills move the slot's generation here, so this reaches the first generation again.
+      if (j == 0 || j == 256) begin
+        for (int r = 128; r < 136; r++) send(1'(r), make_request(12, WRAP_KEY, r));
+        wait_answered();
+        if (j == 0) for (int r = 128; r < 136; r++) remap_page(WRAP_KEY, r);
+      end
       remap_page(WRAP_KEY, j % 128);
       command(OP_INV_KEY, WRAP_KEY);
       wait_invalidation_done();

@@ -236,9 +236,15 @@ package chital_mtt_tb_pkg;
       next_physical_page = 40'h0_0010_0000;
     endfunction
 
+    // Read a missing line as zeros without indexing the array. Under +verilator+rand+reset+1 the conditional
+    // form left an all-ones entry behind for each missing line that it was asked for.
     function logic [255:0] line(longint unsigned address_line, bit old);
-      if (old) return old_memory.exists(address_line) ? old_memory[address_line] : '0;
-      return memory.exists(address_line) ? memory[address_line] : '0;
+      line = '0;
+      if (old) begin
+        if (old_memory.exists(address_line)) line = old_memory[address_line];
+      end else if (memory.exists(address_line)) begin
+        line = memory[address_line];
+      end
     endfunction
 
     // Keep the current contents for requests that may still see them
