@@ -15,24 +15,33 @@ by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Placed layout](runs/layout_placed.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing and a
-whole sign-off run have not been done yet. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The design is placed (run 02); scan stitching,
+clock trees, routing and a whole sign-off run have not been done yet, so the
+routed timing, IR drop, clock trunk and reserved-track figures below are not
+measured. RTL freeze has not been declared.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency | at most 7 cycles | TBD | bench `workload` |
-| feedthrough latency | exactly 2 cycles | TBD | bench `workload` |
-| translations per cycle on hits | at least 1.0 | TBD | bench `workload` |
-| setup at SS, placed | WNS no worse than -56 ps | TBD | runs |
-| setup and hold, every mode and corner, routed | met | not run | |
-| SLVT share | at most 32% of cells | TBD | runs |
+| hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
+| feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
+| translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
+| setup at SS after placement | WNS no worse than -56 ps | +1.6 ps, TNS 0 (estimated parasitics, ideal clocks) | runs/02 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | not run | |
+| SLVT share | at most 32% of cells | 2.1% (placed) | runs/02 |
 | static IR drop | at most 2% per rail | not run | |
 | clock trunk wire below M5 | zero | not run | |
-| block shapes on reserved M7 tracks | zero | not run | |
-| cells | about 50,000 (estimate) | TBD | runs |
+| block shapes on reserved M7 tracks | zero | 0 grid shapes (placed, floorplan check) | runs/02 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
+| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16) | runs/01, runs/02 |
+
+The cell count is about twice the estimate at the smallest accepted
+`NUM_WALKS`. The difference is storage that the estimate did not count (see
+runs/01); the planned size, not the function, is what needs correcting.
+
+Both Murphi models pass (`make model`, under five minutes together); see the
+protocol models document.
 
 ## Layout of the repository
 
@@ -65,7 +74,7 @@ The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 | `make bench` | the testbench under `signoff` |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | both Murphi models (outside CI, about five minutes) |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
+| `make synth`, `make floorplan`, `make global`, `make place` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
