@@ -47,7 +47,7 @@ released two edges after it rises.
      - Reset the host interface's AXI read path with it. Read beats that were
        outstanding when ``rst_n`` fell must not reach the block afterwards,
        because ``axi_arid`` values are reused from the first walk after the
-       reset. After the release the block sweeps its tags for 512 cycles and
+       reset. After the release the block sweeps its tags in 512 operations (517 cycles) and
        keeps both request ports closed until the driver sends ``ENABLE``, so
        the driver must reprogram domains, the key table base and the AXI
        attributes first.
@@ -142,7 +142,8 @@ block's analysis each SRAM is taken at 2.0 mW.
 Deliverables
 ------------
 
-``make views`` builds the GDS, the netlist, the abstract LEF, a Liberty model
-for each corner, the SPEF, the SDC of each mode, the pin order and the rules
-report. The Liberty models are written from an SDC without a driving cell on
-the clock ports, one corner per session.
+The hand-off views (GDS, netlist, abstract LEF, Liberty for each corner, SPEF,
+the SDC of each mode, the pin order and the rules report) are not built yet,
+because the block is placed but not routed. When they are, the Liberty models
+will be written from an SDC without a driving cell on the clock ports, one
+corner per session.

@@ -112,5 +112,61 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
+# Stop on a macro that is off the core, off the grid or overlapping another
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "global: macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "global: macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach {name other} $macro_boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            error "global: macro [$inst getName] overlaps $name"
+        }
+    }
+    lappend macro_boxes [$inst getName] $box
+}
+puts "flow: [expr {[llength $macro_boxes] / 2}] macros legal"
+
+# Stop on a supply pin that no net reaches
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "global: $open_supplies supply pins are not connected"
+}
+puts "flow: every supply pin connected"
+
+# Stop on an unconstrained endpoint
+set ::scan_ports_free 0
+read_sdc $::env(SDC_FUNC)
+# Scan inputs stay open until the chains are stitched, so they are left out here.
+set unconstrained {}
+foreach found [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    foreach endpoint [lrange $found 1 end] {
+        if {![string match */SI $endpoint]} {
+            lappend unconstrained $endpoint
+        }
+    }
+}
+if {[llength $unconstrained]} {
+    puts "flow: unconstrained endpoints: [lrange $unconstrained 0 19]"
+    error "global: [llength $unconstrained] unconstrained endpoints in mode func"
+}
+puts "flow: no unconstrained endpoint in mode func"
+
 # Save the globally placed database
 write_db $::env(FLOW_DIR)/3_1_global.odb

@@ -54,7 +54,7 @@ puts $paths_file [format "%-9s %-6s %-60s %s" slack_ps depth startpoint endpoint
 foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
     set start ""
     set depth 0
-    foreach pin [[$path_end path] pins] {
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
         if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
             set start $pin
             break

@@ -131,16 +131,36 @@ def check_keepouts(block, dbu, boxes, settings):
     halo_x = float(settings["MACRO_HALO"])
     halo_y = float(settings["MACRO_ROW_HALO_Y"])
     zones = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in boxes.values()]
+
+    def inside(box):
+        return any(box[0] < zone[2] - TOLERANCE and box[2] > zone[0] + TOLERANCE
+                   and box[1] < zone[3] - TOLERANCE and box[3] > zone[1] + TOLERANCE for zone in zones)
+
+    # Rows stop at the keep-outs
+    rows = block.getRows()
+    cut = [row.getName() for row in rows if inside(box_um(row.getBBox(), dbu))]
+    report(not cut, f"no row inside the macro keep-outs ({halo_x} um sideways, {halo_y} um above)"
+           + (f", found {len(cut)} such as {cut[0]}" if cut else ""))
+
+    # Legal cells stay out of them too
+    origins = {row.getOrigin()[1] for row in rows}
+    site = rows[0].getSite().getWidth()
+    left = block.getCoreArea().xMin()
     intruders = []
+    illegal = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
-        box = box_um(inst.getBBox(), dbu)
-        for zone in zones:
-            if box[0] < zone[2] - TOLERANCE and box[2] > zone[0] + TOLERANCE and box[1] < zone[3] - TOLERANCE and box[3] > zone[1] + TOLERANCE:
-                intruders.append(inst.getName())
-                break
-    report(not intruders, f"no cell inside the macro keep-outs ({halo_x} um sideways, {halo_y} um above)"
+        x, y = inst.getLocation()
+        if y not in origins or (x - left) % site:
+            illegal += 1
+        if inside(box_um(inst.getBBox(), dbu)):
+            intruders.append(inst.getName())
+    if illegal:
+        print(f"check: note {illegal} cells are not legalised yet, so only the rows are judged against the keep-outs",
+              flush=True)
+        return
+    report(not intruders, "no legal cell inside the macro keep-outs"
            + (f", found {len(intruders)} such as {intruders[0]}" if intruders else ""))
 
 

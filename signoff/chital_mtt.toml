@@ -45,3 +45,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; scan_en and test_mode are 0 in functional mode"
+
+# Clock and reset pins take the request ports' driver and load
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan shift at 100 MHz: every port gets a quarter of the period
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
