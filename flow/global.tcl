@@ -112,6 +112,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
+# Connect the supplies of the buffers that placement added
+global_connect
+
 # Stop on a macro that is off the core, off the grid or overlapping another
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]

@@ -46,7 +46,7 @@ report_checks -corner ff -path_delay min -group_path_count 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 set worst [sta::worst_slack_scene [sta::find_scene ss] max]
 set total [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]
-puts [format "flow: setup WNS %.1f ps, TNS %.1f ps at ss" [expr {min(0.0, $worst * 1e12)}] [expr {$total * 1e12}]]
+puts [format "flow: worst setup slack %.1f ps, TNS %.1f ps at ss" [expr {$worst * 1e12}] [expr {$total * 1e12}]]
 
 # List the worst endpoints with their logic depth
 set paths_file [open $reports/3_place_worst_paths.txt w]
@@ -86,6 +86,9 @@ foreach inst [$block getInsts] {
 report_design_area
 puts [format "flow: %d cells, %.1f um2; LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells $cell_area \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+
+# Connect the supplies of the cells that repair added
+global_connect
 
 # Save the database and the picture
 write_db $::env(FLOW_DIR)/3_place.odb
