@@ -31,6 +31,10 @@ the deferred-walk and pending masks (2,048 flops), the walk slots, and an
 enable multiplexer in front of every payload flop, since the kit has no enable
 flop.
 
+A later synthesis wrote into the same build folder while this run was in
+progress, so the flow's own summary of it was discarded. The figures above and
+below were read afterwards from its placed database and its log.
+
 Worst paths
 -----------
 

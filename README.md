@@ -17,8 +17,12 @@ by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
 **Status: not signed off.** The design is placed (run 02); scan stitching,
 clock trees, routing and a whole sign-off run have not been done yet, so the
-routed timing, IR drop, clock trunk and reserved-track figures below are not
-measured. RTL freeze has not been declared.
+routed timing, IR drop and clock trunk figures below are not measured. The
+project's own checks for the routed design (SLVT share, clock trunk layers,
+reserved M7 tracks on the routed database, a scan shift simulation, a
+four-state reset simulation and flat timing) are not written yet; the SLVT
+share and reserved-track figures below come from the placement stage and the
+floorplan check. RTL freeze has not been declared.
 
 ## Targets
 
@@ -76,6 +80,13 @@ The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth`, `make floorplan`, `make global`, `make place` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+CI runs `.ci/run`, which installs `rumur` and calls `make test`. A run of it
+from a clean clone took about 56 minutes on this machine: 11 for the sign-off
+function checks with mutants, 5 for synthesis and floorplan, 35 for
+timing-driven global placement and 5 for the early sign-off run and the
+floorplan check. That is well inside the 180-minute limit but above the
+20-minute aim, because global placement of about 98,000 cells dominates.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
