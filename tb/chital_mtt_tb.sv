@@ -1954,6 +1954,8 @@ module chital_mtt_tb;
     localparam int BLOCK_KEY = 24'h70304;
     localparam int WALK_KEY = 24'h70405;
     localparam int STRESS_KEY = 24'h70506;
+    localparam int UPPER_KEY = 24'h70607;
+    localparam logic [11:0] UPPER_DOMAIN = 12'd7;
     longint other_before;
     logic [8:0] slot;
     logic [8:0] stress_slots[4];
@@ -2158,6 +2160,41 @@ module chital_mtt_tb;
     wait_cycles(20);
     resolve(20, slot, ACTION_ABORT);
     wait_answered();
+
+    note("queues 512 to 1023 beside the queues 0 to 511 of their order rows, with another domain");
+    make_key(UPPER_KEY, 16, 4'hF, 1'b1, UPPER_DOMAIN);
+    set_page(UPPER_KEY, 15, 1'b0, 1'b1);
+    for (int q = 8; q < 16; q++) set_domain(512 + q, UPPER_DOMAIN);
+    set_domain(1023, UPPER_DOMAIN);
+    set_domain(511, MAIN_DOMAIN);
+    warm(UPPER_KEY, 520, 15);
+    for (int i = 0; i < 400; i++) begin
+      send(1'(i), make_request(8 + i % 8, (i % 13 == 0) ? UPPER_KEY : HIT_KEY, i % 15, 0, 32));
+      send(1'(i + 1), make_request(520 + i % 8, (i % 11 == 0) ? HIT_KEY : UPPER_KEY, i % 15, 0, 32));
+      if (i % 50 == 0) begin
+        send(1'(i), make_request(1023, UPPER_KEY, i % 15));
+        send(1'(i + 1), make_request(511, HIT_KEY, i % 15));
+      end
+    end
+    wait_answered();
+
+    note("a faulted queue above 511 while its row mate misses, replays and takes appends");
+    send(1'b0, make_request(521, UPPER_KEY, 15));
+    wait_event(521, slot, CAUSE_PAGE_INVALID);
+    answered_before = queue_answered[9];
+    for (int i = 0; i < 40; i++) begin
+      send(1'(i), make_request(521, UPPER_KEY, i % 15), i % 3);
+      if (i % 4 == 0) send(1'(i + 1), make_request(9, MISS_KEY, fresh++));
+      else send(1'(i + 1), make_request(9, HIT_KEY, i % 16));
+    end
+    wait_answered(20000, 41);
+    if (queue_answered[9] == answered_before) fail("queue 9 waited for the fault of queue 521, which shares its order row");
+    resolve(521, slot, ACTION_ABORT);
+    wait_answered();
+    send(1'b1, make_request(9, MISS_KEY, fresh++));
+    for (int i = 0; i < 20; i++) send(1'(i), make_request(521, UPPER_KEY, i % 15));
+    send(1'b0, make_request(9, HIT_KEY, 3));
+    wait_answered();
   endtask
 
   // checks: every status code, segments at page ends, checks before table reads (R3, X3), registers
@@ -2217,6 +2254,21 @@ module chital_mtt_tb;
     end
     wait_answered();
     note($sformatf("%0d reference cases over %0d memory lines agree", count, lines));
+  endtask
+
+  // Build keys in a key table at another base and look each up cold
+  task automatic check_key_base(logic [63:0] base, int indices[$]);
+    host.layout_base = base;
+    foreach (indices[i]) make_key(indices[i], 4);
+    host.layout_base = KEY_BASE;
+    set_key_base(base);
+    foreach (indices[i]) begin
+      send_expect(1'(i), make_request(12, indices[i], i % 4, 16, 32), STATUS_OK);
+      send_expect(1'(i + 1), make_request(13, indices[i], 3, 0, 8, REMOTE_WRITE), STATUS_OK);
+      wait_answered();
+      if (axi_reads_of(key_line_of(24'(indices[i]), base)) == 0)
+        fail($sformatf("key %h at base %h was not read from its line", indices[i], base));
+    end
   endtask
 
   task automatic test_checks();
@@ -2340,6 +2392,15 @@ module chital_mtt_tb;
 
     note("cases from the reference model");
     check_model_cases();
+
+    note("key table bases whose key line addresses carry across bits 16, 28 and 63:29");
+    // Carry out of the low and middle groups, then out of the middle group alone
+    check_key_base(64'h0000_00A3_FFFF_FFE0, '{24'h00A001, 24'hF5E000});
+    // Carry out of the low group alone, then none, with base bits 4:0 set
+    check_key_base(64'h0000_0077_0000_1FF7, '{24'h123F01, 24'h123E00});
+    set_key_base(KEY_BASE);
+    send_expect(1'b0, make_request(12, ALL_KEY, 5), STATUS_OK);
+    wait_answered();
 
     note("registers: identifier, bad addresses, read-only writes, arguments");
     apb_read(REG_ID, value);
@@ -2623,6 +2684,7 @@ module chital_mtt_tb;
     longint answered_before;
     logic [31:0] value;
     logic [31:0] dropped_value;
+    longint enable_done_cycle;
     start(0, 31);
     for (int k = 0; k < 4; k++) begin
       make_key(24'hA0000 + 16 * k + 3, 32);
@@ -2725,6 +2787,32 @@ module chital_mtt_tb;
     last_opcode = OP_NOP;
     wait_answered();
     resolve(208, 0, ACTION_RETRY);
+    check_counters();
+
+    note("ENABLE written while rst_n is low waits for the release, then opens the ports after the sweep");
+    wait_answered();
+    keep_presented_requests(keys);
+    fork
+      core_reset(300);
+      begin
+        while (rst_n) @(posedge pclk);
+        command(OP_ENABLE, 1);
+        enable_done_cycle = cycle;
+      end
+    join
+    if (command_written_cycle >= core_release_cycle) fail("test setup: ENABLE was not written while rst_n was low");
+    if (enable_done_cycle <= core_release_cycle) fail("CMD_BUSY fell for an ENABLE written while rst_n was low");
+    note($sformatf("ENABLE written %0d cycles before the release, CMD_BUSY low %0d cycles after it",
+                   core_release_cycle - command_written_cycle, enable_done_cycle - core_release_cycle));
+    wait_ports_open();
+    if (first_open_cycle >= 0 && first_open_cycle - core_release_cycle < 512)
+      fail($sformatf("ports opened %0d cycles after rst_n rose, before the sweep ended", first_open_cycle - core_release_cycle));
+    wait_status(STATUS_ENABLED, 1'b1);
+    abort_everything();
+    set_key_base(KEY_BASE);
+    for (int q = 0; q < 32; q++) set_domain(q, MAIN_DOMAIN);
+    reset_traffic(keys, 100);
+    wait_answered();
     check_counters();
 
     note("both resets together");
@@ -3038,6 +3126,8 @@ module chital_mtt_tb;
 
   task automatic test_generation();
     localparam int WRAP_KEY = 24'h0C4055;
+    localparam int FILL_REQUESTS = 4000;
+    logic [127:0] word;
     int thrash[3];
     int hit_keys[$];
     int key_reads;
@@ -3142,6 +3232,27 @@ module chital_mtt_tb;
     end
     for (int k = 0; k < 3; k++) key_reads += axi_reads_of(key_line_of(24'h0D1066 + k * 24'h1000, KEY_BASE));
     note($sformatf("%0d key reads for 300 turns", key_reads));
+
+    note("eight keys of one key set refilled faster than the sweep passes, so both ways wait for it");
+    for (int k = 0; k < 8; k++) make_key(24'h0E005A + k * 24'h1000, 4);
+    axi_latency_min = 1;
+    axi_latency_max = 1;
+
+    // Give most requests a wrong variant. Each of their walks then ends at its key result, so refills come fast.
+    for (int i = 0; i < FILL_REQUESTS; i++) begin
+      word = make_request(i % 48, 24'h0E005A + (i % 8) * 24'h1000, i % 4, 0, 8);
+      if (i % 8 != 7) word[17:10] = ~word[17:10];
+      send(1'(i), word);
+    end
+    wait_answered(200000);
+    key_reads = 0;
+    for (int k = 0; k < 8; k++) key_reads += axi_reads_of(key_line_of(24'h0E005A + k * 24'h1000, KEY_BASE));
+    note($sformatf("%0d key reads for %0d requests on one key set", key_reads, FILL_REQUESTS));
+    axi_latency_min = 4;
+    axi_latency_max = 40;
+    for (int k = 0; k < 8; k++)
+      for (int r = 0; r < 4; r++) send(1'(k + r), make_request(48 + k, 24'h0E005A + k * 24'h1000, r));
+    wait_answered();
 
     note("every key of the set still gets its own pages");
     for (int q = 0; q < 12; q++)
