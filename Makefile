@@ -7,11 +7,14 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test ci lint bench function early check-floorplan model-test clean
+.PHONY: all test ci lint bench function early check-floorplan model-test clean signoff checks-bad check-final-floorplan
 
 all: place
 
 include flow/flow.mk
+include flow/views.mk
+include scripts/checks.mk
+include scripts/sims.mk
 include protocol/model.mk
 
 # Lint the RTL with the kit's SRAM and clock-gate models
@@ -31,7 +34,7 @@ bench:
 
 # Run bench, mutants and coverage
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Test the reference model
 model-test:
@@ -48,7 +51,24 @@ check-floorplan: $(BUILD)/flow/3_1_global.odb
 # Everything that CI runs
 test: model-test function global early check-floorplan check-floorplan-bad
 
+# Rebuild every stage to GDS, run the whole sign-off, the own checks and the hand-off views
+# The own checks run even when sign-off fails, so that every miss is seen in one pass.
+SIGNOFF_OUT := $(BUILD)/signoff/chital_mtt
+OWN_CHECKS := check-final-floorplan check-vt check-rules check-flat-timing scan-sim reset-sim
+signoff: final
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD); status=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) views; checks=$$?; \
+	  echo "signoff: the command ended with $$status, the own checks and views with $$checks"; \
+	  test $$status -eq 0 -a $$checks -eq 0
+
+# Show that each own check fails on a bad input
+checks-bad: check-floorplan-bad check-vt-bad check-rules-bad check-flat-timing-bad scan-sim-bad reset-sim-bad
+
+# Hold the final layout to the floorplan and scan targets
+check-final-floorplan: $(BUILD)/flow/final.odb
+	python3 scripts/check_floorplan.py --odb $(BUILD)/flow/final.odb --settings flow/settings.mk
+
 ci: test
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/views $(BUILD)/checks $(BUILD)/sims

@@ -32,7 +32,11 @@ if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Leave the inputs undriven for the hand-off timing model
+# write_timing_model would count a driver on the clock port into every arc.
+if {![info exists ::views_no_driver] || !$::views_no_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

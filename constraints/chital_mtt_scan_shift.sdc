@@ -31,7 +31,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Leave the inputs undriven for the hand-off timing model
+# write_timing_model would count a driver on the clock port into every arc.
+if {![info exists ::views_no_driver] || !$::views_no_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
@@ -42,10 +46,15 @@ set apb [at_mean_arrival pclk]
 
 # Scan chains
 # A quarter of the shift period each way leaves the tester's skew on top of the block's own insertion delay.
-set_input_delay {*}$core -max 2500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Chain 15 runs on pclk, the others on clk.
+set_input_delay {*}$core -max 2500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay {*}$core -max 2500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$apb -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # Core ports
 # They carry no traffic while shifting, so they take the tester's budget of the scan ports.

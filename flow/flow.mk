@@ -3,6 +3,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 include flow/settings.mk
 
@@ -11,19 +12,27 @@ export RUN_LIB_DIR := $(FLOW_DIR)/lib
 export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 export SYNTH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FUNC := constraints/chital_mtt_func.sdc
+export SDC_FUNC_SCAN := constraints/chital_mtt_func_scan.sdc
 export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
 export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
+# Stages from the clock tree on run with eight threads, pinned so that their results repeat
+export LATE_THREADS := 8
 
 export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan global place check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan global place cts scan repair route final check-floorplan-bad flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_rules.odb
 global: $(FLOW_DIR)/3_1_global.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_1_cts.odb
+scan: $(FLOW_DIR)/4_2_scan.odb
+repair: $(FLOW_DIR)/4_3_repair.odb
+route: $(FLOW_DIR)/5_3_eco.odb
+final: $(FLOW_DIR)/final.odb
 
 # Record the content of a stage's inputs; the stamp changes only when that content does
 define stamp
@@ -63,6 +72,11 @@ PINS_VARS :=
 RULES_VARS :=
 PDN_VARS := M5_STRAP_PITCH M6_STRAP_PITCH M8_STRAP_PITCH M9_STRAP_PITCH
 PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETUP_MARGIN_PS MACRO_LIBS
+CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_MACRO_TOLERANCE_PS CTS_MACRO_BRANCHES CTS_MACRO_BRANCH_BUFFER
+REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS
+GRT_VARS := GRT_ADJUSTMENT
+ROUTE_VARS := ROUTE_END_ITERATION
+FINAL_VARS := FILL_CELLS GDS_FILES KLAYOUT_TECH
 
 $(FLOW_DIR)/2_1_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,flow/floorplan.tcl $<,$(FLOORPLAN_VARS))
@@ -77,7 +91,22 @@ $(FLOW_DIR)/2_5_rules.stamp: $(FLOW_DIR)/2_4_pdn.odb FORCE
 $(FLOW_DIR)/3_1_global.stamp: $(FLOW_DIR)/2_5_rules.odb FORCE $(LIB_TARGETS)
 	$(call stamp,flow/global.tcl flow/rules.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_1_global.odb FORCE $(LIB_TARGETS)
-	$(call stamp,flow/place.tcl flow/rules.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
+	$(call stamp,flow/place.tcl flow/rules.tcl $(SDC_FUNC) $<,$(PLACE_VARS) GATE_AND)
+
+$(FLOW_DIR)/4_1_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/cts.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(CTS_VARS))
+$(FLOW_DIR)/4_2_scan.stamp: $(FLOW_DIR)/4_1_cts.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/scan.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS))
+$(FLOW_DIR)/4_3_repair.stamp: $(FLOW_DIR)/4_2_scan.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/repair.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS))
+$(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_3_repair.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/grt.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS) $(GRT_VARS))
+$(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
+	$(call stamp,flow/route.tcl flow/rules.tcl $<,$(ROUTE_VARS))
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/eco.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS) ECO_HOLD_MARGIN_PS $(ROUTE_VARS))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call stamp,flow/final.tcl flow/stream.py $<,$(FINAL_VARS))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.stamp
 $(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_2_macros.stamp
@@ -86,12 +115,32 @@ $(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_4_pdn.stamp
 $(FLOW_DIR)/2_5_rules.odb: $(FLOW_DIR)/2_5_rules.stamp
 $(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.stamp
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.stamp
+$(FLOW_DIR)/4_2_scan.odb: $(FLOW_DIR)/4_2_scan.stamp
+$(FLOW_DIR)/4_3_repair.odb: $(FLOW_DIR)/4_3_repair.stamp
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v: $(FLOW_DIR)/6_final.odb
+
+# Finish, then stream the GDS with the kit's layer map
+# Fakeram views in the kit have no layout, so their cells stay empty in the GDS.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	@echo "flow: 6_final"
+	@start=$$(date +%s); $(OPENROAD_STAGE) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/6_final.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/stream.py --def $(FLOW_DIR)/final.def --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(GDS_FILES) --top $(DESIGN_TOP) --allow-empty 'fake.*' --out $(FLOW_DIR)/final.gds >> $(LOGS)/6_final.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/6_final.log; exit 1; }; \
+	  echo "flow: 6_final took $$(( $$(date +%s) - start )) s"
 
 stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
+stage_number = $(firstword $(subst _, ,$(@F)))
+OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(TOOL_THREADS),$(LATE_THREADS))
 
 $(FLOW_DIR)/%.odb:
 	@echo "flow: $*"
-	@start=$$(date +%s); $(OPENROAD) $(stage_script) > $(LOGS)/$*.log 2>&1 \
+	@start=$$(date +%s); $(OPENROAD_STAGE) $(stage_script) > $(LOGS)/$*.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/$*.log; exit 1; }; \
 	  echo "flow: $* took $$(( $$(date +%s) - start )) s"
 	@grep -h "^flow:" $(LOGS)/$*.log || true

@@ -23,6 +23,55 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::rules_stage 0
 source flow/rules.tcl
 
+# Merge clock gates that sit behind another gate
+# A gate behind a gate would get its clock a whole gated branch ahead of the registers, and its enable
+# path would lose that time. Both latches capture at the same rising edge, so one gate on the ungated
+# clock with the AND of both enables passes the same edges; the test enables are both scan_en.
+set and_master [[ord::get_db] findMaster $::env(GATE_AND)]
+set merged 0
+foreach outer [$block getInsts] {
+    if {![string match ICG* [[$outer getMaster] getName]]} {
+        continue
+    }
+    set gated [[$outer findITerm GCLK] getNet]
+    set inner_gates {}
+    set other_loads 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend inner_gates [$iterm getInst]
+        } else {
+            incr other_loads
+        }
+    }
+    if {![llength $inner_gates]} {
+        continue
+    }
+    set clock [[$outer findITerm CLK] getNet]
+    set outer_enable [[$outer findITerm ENA] getNet]
+    foreach inner $inner_gates {
+        set enable [odb::dbNet_create $block "[$inner getName]_merged_enable"]
+        set gate [odb::dbInst_create $block $and_master "[$inner getName]_merged_and"]
+        [$gate findITerm A] connect $outer_enable
+        [$gate findITerm B] connect [[$inner findITerm ENA] getNet]
+        [$gate findITerm Y] connect $enable
+        [$inner findITerm ENA] disconnect
+        [$inner findITerm ENA] connect $enable
+        [$inner findITerm CLK] disconnect
+        [$inner findITerm CLK] connect $clock
+        $gate setLocation {*}[$inner getLocation]
+        $gate setPlacementStatus PLACED
+        incr merged
+    }
+    if {$other_loads == 0} {
+        odb::dbInst_destroy $outer
+        odb::dbNet_destroy $gated
+    }
+}
+puts "flow: $merged clock gates merged into the gate above them"
+
 # Read the constraints with the scan controls free
 set ::scan_ports_free 1
 read_sdc $::env(SDC_FUNC)

@@ -50,3 +50,32 @@ export PLACE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export PLACE_DENSITY = 0.62
 export TAP_DISTANCE = 25
 export SETUP_MARGIN_PS = 0
+
+# Scan and clock gates
+export GATE_AND = AND2x2_ASAP7_75t_SL
+
+# Clock trees
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_MACRO_LEAD_PS = 30
+export CTS_MACRO_TOLERANCE_PS = 10
+export CTS_MACRO_BRANCHES = 4
+export CTS_MACRO_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Repair after the tree
+# The SRAM inputs need about 50 ps of hold at both corners, so hold is repaired with a margin.
+export HOLD_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS = 5
+
+# Routing
+# Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
+export GRT_ADJUSTMENT = 0.25
+export ROUTE_END_ITERATION = 64
+
+# Finish
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -11,7 +11,7 @@ gds = "build/flow/final.gds"
 # Functional mode
 [[mode]]
 name = "func"
-sdc = ["constraints/chital_mtt_func.sdc"]
+sdc = ["constraints/chital_mtt_func.sdc", "constraints/chital_mtt_func_scan.sdc"]
 
 # Scan shift at 100 MHz
 [[mode]]
@@ -64,6 +64,16 @@ load_ff = 10
 
 [[timing.port]]
 name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan chain ends in functional mode
+# The chains begin and end on functional flops, so their ports keep a budget in this mode too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -1,0 +1,101 @@
+# Chital-MTT timing ECO on the routed database
+read_db $::env(FLOW_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# Read the slow and fast corners, macros in both
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
+    foreach lib [lsort [glob $::env(RUN_LIB_DIR)/asap7sc7p5t_*_$kit_corner\_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+}
+set_dont_use $::env(PLACE_DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::rules_stage 0
+source flow/rules.tcl
+
+set ::clock_tree_built 1
+set ::scan_ports_free 1
+read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FUNC_SCAN)
+
+# Extract the routed parasitics for both corners
+# The kit has one set of extraction rules, so both corners read the same values.
+proc extract {block name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/$name.spef
+    read_spef -corner ss $::env(FLOW_DIR)/$name.spef
+    read_spef -corner ff $::env(FLOW_DIR)/$name.spef
+}
+proc report_slack {label} {
+    set misses 0
+    foreach corner {ss ff} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::worst_slack_scene $scene max]
+        set hold [sta::worst_slack_scene $scene min]
+        puts [format "flow: %s, %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [expr {$setup * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {$hold * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+        if {$setup < 0 || $hold < 0} {
+            incr misses
+        }
+    }
+    return $misses
+}
+extract $block 5_2_route
+set misses [report_slack "after routing"]
+
+# Repair what routing left, then route the changed nets again
+if {$misses} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 85
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization 85
+    detailed_placement
+    check_placement
+
+    # Drop the wires of every net on a new, resized or moved cell
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "flow: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    global_connect
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+    extract $block 5_3_eco
+    report_slack "after the ECO"
+}
+
+# Report timing on the routed parasitics
+set timing $reports/5_3_eco_timing.txt
+report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $timing
+report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+write_db $::env(FLOW_DIR)/5_3_eco.odb

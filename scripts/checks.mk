@@ -1,0 +1,59 @@
+# Chital-MTT own checks
+CHECKS_DIR ?= $(BUILD)/checks
+ODB ?= $(BUILD)/flow/final.odb
+NETLIST ?= $(BUILD)/flow/final.v
+SIGNOFF_RUN ?= $(BUILD)/signoff/chital_mtt
+RULES_REPORT ?= $(CHECKS_DIR)/rules_report.txt
+TIMING_TOLERANCE_NS ?= 0.010
+
+.PHONY: check-vt check-rules check-flat-timing check-vt-bad check-rules-bad check-flat-timing-bad
+
+# Run a check, keep its log and pass on its status
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@python3 $(1) 2>&1 | grep -v -e "ORD-0039" -e "ORD-0030" | tee $(CHECKS_DIR)/$(2).log; exit $${PIPESTATUS[0]}
+endef
+
+# Run a check on a bad input and require its failure and the listed findings
+define run_bad_check
+	@mkdir -p $(CHECKS_DIR)
+	@echo "checks: $(2) must fail"
+	@python3 $(1) > $(CHECKS_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -e "FAIL" -e "MISS" $(CHECKS_DIR)/$(2).log; \
+	  if [ $$status -ne 1 ]; then echo "checks: $(2) ended with $$status, not a plain failure"; exit 1; fi; \
+	  for finding in $(3); do \
+	    grep -q -e "$$finding" $(CHECKS_DIR)/$(2).log $(4) || { echo "checks: $(2) missed: $$finding"; exit 1; }; \
+	  done; echo "checks: $(2) was caught"
+endef
+
+# SLVT share
+check-vt:
+	$(call run_check,scripts/check_vt.py --odb $(ODB),check_vt)
+
+check-vt-bad:
+	$(call run_bad_check,scripts/check_vt.py --odb $(ODB) --edit tests/cases/vt_bad.py,check_vt_bad,\
+	  "SLVT share 40.0% .* is over 32%")
+
+# Rules report
+check-rules:
+	$(call run_check,scripts/check_rules.py --odb $(ODB) --report $(RULES_REPORT),check_rules)
+
+$(RULES_REPORT): $(ODB) scripts/check_rules.py
+	$(call run_check,scripts/check_rules.py --odb $(ODB) --report $@,check_rules)
+
+check-rules-bad:
+	$(call run_bad_check,scripts/check_rules.py --odb $(ODB) --edit tests/cases/rules_bad.py \
+	  --report $(CHECKS_DIR)/rules_bad_report.txt,check_rules_bad,\
+	  "^clk M3 5.018 um" "^wire txreq_valid .* on the track" "^fill fill .* on the track" \
+	  "^wire txreq_valid .* um from the track",$(CHECKS_DIR)/rules_bad_report.txt)
+
+# Flat timing against the sign-off run
+FLAT_TIMING_ARGUMENTS = --run $(SIGNOFF_RUN) --netlist $(NETLIST) --odb $(ODB) --tolerance $(TIMING_TOLERANCE_NS) \
+	--out $(CHECKS_DIR)/flat_timing
+
+check-flat-timing:
+	$(call run_check,scripts/check_flat_timing.py $(FLAT_TIMING_ARGUMENTS),check_flat_timing)
+
+check-flat-timing-bad:
+	$(call run_bad_check,scripts/check_flat_timing.py $(FLAT_TIMING_ARGUMENTS) --reuse \
+	  --edit tests/cases/flat_timing_bad.py,check_flat_timing_bad,"MISS func SS setup")
