@@ -56,7 +56,7 @@ test: model-test function global early check-floorplan check-floorplan-bad
 SIGNOFF_OUT := $(BUILD)/signoff/chital_mtt
 OWN_CHECKS := check-final-floorplan check-vt check-rules check-flat-timing scan-sim reset-sim
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD); status=$$?; \
+	signoff run $(CONFIG) -D flow=$(BUILD)/flow -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD); status=$$?; \
 	  $(MAKE) -k $(OWN_CHECKS) views; checks=$$?; \
 	  echo "signoff: the command ended with $$status, the own checks and views with $$checks"; \
 	  test $$status -eq 0 -a $$checks -eq 0

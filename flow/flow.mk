@@ -15,8 +15,10 @@ export SDC_FUNC := constraints/chital_mtt_func.sdc
 export SDC_FUNC_SCAN := constraints/chital_mtt_func_scan.sdc
 export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
 export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
-# Stages from the clock tree on run with eight threads, pinned so that their results repeat
+# Stages from the clock tree on run with eight threads, and detailed routing with twelve, pinned so that
+# their results repeat
 export LATE_THREADS := 8
+export ROUTE_THREADS := 12
 
 export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
@@ -136,7 +138,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 
 stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
 stage_number = $(firstword $(subst _, ,$(@F)))
-OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(TOOL_THREADS),$(LATE_THREADS))
+OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(TOOL_THREADS),$(if $(filter 5_2_route.odb 5_3_eco.odb,$(@F)),$(ROUTE_THREADS),$(LATE_THREADS)))
 
 $(FLOW_DIR)/%.odb:
 	@echo "flow: $*"

@@ -23,9 +23,38 @@ set ::scan_ports_free 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
 
+# Keep the trunk rule on the trunks above the clock gates
+# Below a gate the trunks are a few microns long, and double width and spacing there only takes tracks
+# from the crowded channels between the macros.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $net setNonDefaultRule NULL
+            incr cleared
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set driver [[$input getNet] getFirstOutput]
+    }
+}
+puts "flow: trunk rule taken off $cleared nets below clock gates"
+
 # Route globally
-set_global_routing_layer_adjustment M2-M7 $::env(GRT_ADJUSTMENT)
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+# Congestion is reported and left for detailed routing rather than stopping the stage. Over the macro row
+# only M6 runs east-west, so the upper layers keep more of their capacity.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # Repair setup and hold on the routed estimate
 estimate_parasitics -global_routing
@@ -40,7 +69,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 global_connect
 
 # Report timing on the routed estimate

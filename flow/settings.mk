@@ -72,7 +72,7 @@ export ECO_HOLD_MARGIN_PS = 5
 
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
-export GRT_ADJUSTMENT = 0.25
+export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 export ROUTE_END_ITERATION = 64
 
 # Finish

@@ -55,20 +55,21 @@ def mended(path, folder):
 
 
 def libraries(settings, corner, folder):
+    """The kit's Liberty files of the corner, and the files to read, mended where needed."""
     kit = os.path.join(settings["PLATFORM_DIR"], "lib", "NLDM")
-    found = []
+    sources = []
     for vt in ("LVT", "RVT", "SLVT"):
         for group in settings["CELL_LIB_GROUPS"].split():
             stem = os.path.join(kit, "asap7sc7p5t_" + group.replace("VT_CORNER", f"{vt}_{corner}"))
             path = next((stem + suffix for suffix in (".lib", ".lib.gz") if os.path.isfile(stem + suffix)), None)
             if path is None:
                 raise CannotRun(f"the kit has no {stem}.lib")
-            found.append(mended(path, folder))
+            sources.append(path)
     for path in settings["MACRO_LIBS"].split():
         if not os.path.isfile(path):
             raise CannotRun(f"cannot read {path}")
-        found.append(path)
-    return found
+        sources.append(path)
+    return sources, [mended(path, folder) for path in sources]
 
 
 SESSION = r"""# Flat timing session
@@ -125,9 +126,10 @@ def flat_session(arguments, settings, mode, corner):
     for path in [arguments.netlist, spef] + mode["sdc"]:
         if not os.path.isfile(path):
             raise CannotRun(f"cannot read {path}")
-    libs = libraries(settings, corner, os.path.join(os.path.abspath(arguments.out), "lib"))
+    sources, libs = libraries(settings, corner, os.path.join(os.path.abspath(arguments.out), "lib"))
     lefs = [settings["TECH_LEF"]] + settings["CELL_LEFS"].split() + settings["MACRO_LEFS"].split()
-    inputs = stamp([arguments.netlist, spef] + mode["sdc"] + libs + lefs)
+    inputs = stamp([arguments.netlist, spef] + mode["sdc"] + sources + lefs)
+    inputs["session"] = hashlib.sha256((SESSION + repr(sorted(mode.get("vars", {}).items()))).encode()).hexdigest()
 
     # Take the figures of an earlier session on the same files
     figures_file = os.path.join(folder, "figures.json")

@@ -197,6 +197,20 @@ def check_pins(block, dbu, die):
            + (f", {len(mismatched)} differ such as {mismatched[0]}" if mismatched else ""))
 
 
+def wire_layers(wire):
+    """Layers of a net's routed segments, vias left out."""
+    layers = set()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            if not piece.shape.isVia():
+                layers.add(piece.shape.getTechLayer().getName())
+    return layers
+
+
 def check_layers(block, dbu, tech):
     # Signal wires and pins stay on M1 to M7
     high = []
@@ -205,7 +219,7 @@ def check_layers(block, dbu, tech):
             continue
         wire = net.getWire()
         if wire is not None:
-            for layer_name in {shape.getTechLayer().getName() for shape in wire.getShapes() if not shape.isVia()}:
+            for layer_name in wire_layers(wire):
                 if layer_name not in SIGNAL_LAYERS:
                     high.append(f"{net.getName()} on {layer_name}")
     report(not high, "signal wires only on M1 to M7" + (f", {len(high)} not: {high[0]}" if high else ""))

@@ -11,7 +11,7 @@ TIMING_TOLERANCE_NS ?= 0.010
 # Run a check, keep its log and pass on its status
 define run_check
 	@mkdir -p $(CHECKS_DIR)
-	@python3 $(1) 2>&1 | grep -v -e "ORD-0039" -e "ORD-0030" | tee $(CHECKS_DIR)/$(2).log; exit $${PIPESTATUS[0]}
+	@python3 $(1) 2>&1 | grep --line-buffered -v -e "ORD-0039" -e "ORD-0030" | tee $(CHECKS_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 endef
 
 # Run a check on a bad input and require its failure and the listed findings
