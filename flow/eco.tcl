@@ -86,7 +86,7 @@ if {$misses} {
     puts "flow: [dict size $touched] nets to route again"
     global_route -end_incremental
     global_connect
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
         -output_drc $reports/5_3_eco_drc.rpt -verbose 1
     extract $block 5_3_eco
     report_slack "after the ECO"

@@ -49,27 +49,14 @@ foreach net [$block getNets] {
 puts "flow: trunk rule taken off $cleared nets below clock gates"
 
 # Route globally
-# Congestion is reported and left for detailed routing rather than stopping the stage. Over the macro row
-# only M6 runs east-west, so the upper layers keep more of their capacity.
+# Congestion is reported and left for detailed routing rather than stopping the stage, and timing is
+# repaired on the extracted parasitics after detailed routing. Over the macro row only M6 runs east-west,
+# so the upper layers keep more of their capacity.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
-# Repair setup and hold on the routed estimate
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "flow: before repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-        [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 80
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 global_connect
 
 # Report timing on the routed estimate

@@ -5,7 +5,7 @@ set ::rules_stage 0
 source flow/rules.tcl
 
 # Route, then check antennas
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -output_drc $reports/5_2_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_route_antenna.rpt
 

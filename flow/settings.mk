@@ -73,7 +73,10 @@ export ECO_HOLD_MARGIN_PS = 5
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
 export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1
-export ROUTE_END_ITERATION = 64
+# Each round of congestion iterations took about a minute at this size; the rest is left to detailed routing.
+export GRT_ITERATIONS = 3
+# Detailed routing stops after twelve passes; what it leaves is reported and taken up by the ECO stage.
+export ROUTE_END_ITERATION = 12
 
 # Finish
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

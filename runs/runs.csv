@@ -1,3 +1,5 @@
 run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,wns_ps,tns_ns,hold_ps,overflow,drc,note
 01,2026-12-20,8502ffa,placement,16,133486,19875,349.92x174.96,52.0,-156.2,-252.1,,,,first placement
 02,2026-12-20,36d0222,placement,8,97642,16619,332.64x166.32,52.2,1.6,0.0,,,,clock gating and re-sized outline
+03,2026-12-21,12af1eb,clock tree and repair,8,,,332.64x166.32,61,3.0,0.0,7.7,,,clock gates merged; macro tree with delay chain; chains stitched by leaf after the tree; 6027 hold buffers
+04,2026-12-21,12af1eb,global route,8,112705,,332.64x166.32,61,-83.7,-10.2,-82.9,545,,global-route estimate; detailed routing stopped with DRT-0255 on 64 macro-pin nets

@@ -1,0 +1,78 @@
+Run 04: global and detailed routing
+===================================
+
+This run took the repaired database of run 03 into routing. Global routing
+finished with congestion left over the macro row. Detailed routing stopped
+in its first pass, so no routed layout, GDS or whole sign-off run exists yet.
+
+Global routing
+--------------
+
+The first global route used the kit's adjustment of 0.25 on every layer and
+the trunk rule (double width and spacing on M5 and M6) on all 3,255 trunk
+nets. After two congestion rounds it reported::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1112794        419096           37.66%             3 /  0 / 637
+    M5             1184240        233353           19.70%             2 /  9 / 681
+    M6              961576        389321           40.49%             9 /  1 / 2764
+    Total          6462508       2065076           31.95%            17 / 12 / 4109
+
+All of it was horizontal and lay over the translation-cache ways and the line
+buffer, between x = 80 and 180 um and below y = 90 um. Over the macro row only
+M6 runs east-west, and the gated clock branches, a few microns each, carried
+the trunk rule there too. With congestion rounds of about a minute each, two
+full runs of 30 rounds were stopped.
+
+The flow now lowers the adjustment to 0.1 on M5 to M7, keeps the trunk rule
+only above the clock gates (2,570 nets lose it), and gives global routing
+three congestion rounds::
+
+    M4             1124279        405514           36.07%             1 /  0 / 16
+    M5             1344546        203280           15.12%             1 /  7 / 371
+    M6             1256675        431071           34.30%             2 /  1 / 158
+    Total          7020006       2011558           28.65%             4 /  8 / 545
+    Total wirelength: 1383335 um
+
+Timing on the global-route estimate (SS setup, FF and SS hold)::
+
+    flow: ss setup WNS -83.7 ps TNS -10188.3 ps, hold WNS -82.9 ps TNS -2503.9 ps
+    flow: ff setup WNS 154.8 ps TNS 0.0 ps, hold WNS -79.0 ps TNS -11137.6 ps
+
+The worst setup paths start at ``kc_request[18]`` and end in the key cache's
+write and generation registers. The ECO stage is meant to repair these on
+extracted parasitics; it has not run.
+
+Detailed routing
+----------------
+
+Detailed routing was started with the 545 overflow left, against the rule of
+starting only from a clean global route, to learn within the session whether
+the router could take it. After pin access and about a fifth of the first
+pass it stopped::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_park.g_store\[1\].u_store.rdata\[11\]
+        in worker of routeBox ( 287280 79800 ) ( 291270 83790 ).
+    Error: route.tcl, 9 DRT-0255
+
+All 64 nets that failed end on macro pins (``rd_out`` and ``wd_in`` of eleven
+SRAMs and ``rdata_out`` of the order banks). The pins are 24 nm squares on M4
+at the macro edge, and in each pair of columns two pin edges face one channel
+of 15 um that also holds standard cells. Letting vias land in the M4 pins
+(``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5``) was tried once and
+was worse: pin access then found no access point at all for ``rd_out[0]`` of
+seven macros (DRT-0073).
+
+Next steps
+----------
+
+* Give each channel one pin edge, or widen the channels, and keep standard
+  cells out of them with placement blockages, so that the pins escape on M4
+  and M5 without crossing placed logic. This changes the macro row and may
+  need the outline to change, so RTL freeze waits for it.
+* Judge the change at global route: no overflow before detailed routing.
+* Then run the ECO stage on extracted parasitics, the finish stage and the
+  whole sign-off run.
+
+What was not run: detailed routing to completion, antenna check, fill, GDS,
+the ECO stage, and every sign-off check that needs a routed layout.

@@ -13,16 +13,17 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Placed layout](runs/layout_placed.png)
+![Layout after clock trees and repair](runs/layout_repaired.png)
 
-**Status: not signed off.** The design is placed (run 02); scan stitching,
-clock trees, routing and a whole sign-off run have not been done yet, so the
-routed timing, IR drop and clock trunk figures below are not measured. The
-project's own checks for the routed design (SLVT share, clock trunk layers,
-reserved M7 tracks on the routed database, a scan shift simulation, a
-four-state reset simulation and flat timing) are not written yet; the SLVT
-share and reserved-track figures below come from the placement stage and the
-floorplan check. RTL freeze has not been declared.
+**Status: not signed off.** The flow runs from RTL through scan stitching,
+clock trees, repair and global routing (runs 03 and 04). Detailed routing
+stopped in its first pass on 64 nets at macro pins (run 04), so there is no
+routed layout, GDS or whole `signoff run` yet, and the routed timing, IR
+drop, DRC and LVS figures below are not measured. The project's own checks
+are written, each is seen to fail on a bad input (`make checks-bad`), and
+those that can run before detailed routing were run on the global-routed
+database. RTL freeze has not been declared, because the fix for detailed
+routing changes the macro row and may change the outline.
 
 ## Targets
 
@@ -31,14 +32,15 @@ floorplan check. RTL freeze has not been declared.
 | hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup at SS after placement | WNS no worse than -56 ps | +1.6 ps, TNS 0 (estimated parasitics, ideal clocks) | runs/02 |
-| setup and hold in every mode, SS with OCV and FF, routed | met | not run | |
-| SLVT share | at most 32% of cells | 2.1% (placed) | runs/02 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | not measured; after repair on placement parasitics SS setup +3.0 ps, FF hold +7.7 ps; on the global-route estimate SS setup -83.7 ps, FF hold -79.0 ps | runs/03, runs/04 |
+| SLVT share | at most 32% of cells | 7.0% (global-routed database, `check_vt.py`) | runs/04 |
 | static IR drop | at most 2% per rail | not run | |
-| clock trunk wire below M5 | zero | not run | |
-| block shapes on reserved M7 tracks | zero | 0 grid shapes (placed, floorplan check) | runs/02 |
+| clock trunk wire below M5 | zero | not measured on routed wires (no detailed routing yet) | |
+| block shapes on reserved M7 tracks | zero | 0 grid shapes (global-routed database, `check_rules.py`); signal wires not measured | runs/04 |
+| one site of padding on scan flops and cells of four or more inputs | kept | missed: 16,482 padded cells have a neighbour closer than one site (`check_rules.py`) | runs/04 |
+| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16) | runs/01, runs/02 |
+| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 112,705 after clock trees and repair | runs/01, runs/02, runs/04 |
 
 The cell count is about twice the estimate at the smallest accepted
 `NUM_WALKS`. The difference is storage that the estimate did not count (see
@@ -56,8 +58,8 @@ protocol models document.
 | `model/` | Python reference model and its self-test |
 | `protocol/` | Murphi models of the ordering and replay protocol |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
-| `flow/` | synthesis, floorplan, macro, pin, rules, power grid and placement scripts, and their settings |
-| `scripts/` | the project's own checks |
+| `flow/` | synthesis, floorplan, macro, pin, rules, power grid, placement, clock tree, scan, repair, routing, ECO, finish and hand-off view scripts, and their settings |
+| `scripts/` | the project's own checks and netlist simulations |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -74,12 +76,25 @@ The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the reference model's self-test, `signoff` lock, design, bench and mutants, the flow through global placement, `signoff --early` on it, and the floorplan check with its failing case |
+| `make test` | what CI runs: the reference model's self-test, `signoff` lock, design, bench, mutants and coverage, the flow through global placement, `signoff --early` on it, and the floorplan check with its failing case |
 | `make bench` | the testbench under `signoff` |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | both Murphi models (outside CI, about five minutes) |
-| `make synth`, `make floorplan`, `make global`, `make place` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
+| `make synth`, `floorplan`, `global`, `place`, `cts`, `scan`, `repair`, `route`, `final` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make signoff` | rebuilds every stage to GDS, runs the whole `signoff` command, then the own checks and the hand-off views; it takes hours and runs outside CI |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the pin order and the rules report |
+| `make check-vt`, `check-rules`, `check-flat-timing`, `check-final-floorplan`, `scan-sim`, `reset-sim` | the own checks on the final database and netlist |
+| `make checks-bad` | shows each own check failing on its bad input from `tests/cases/` |
+
+The own checks cover what the `signoff` command does not measure: the SLVT
+share (`scripts/check_vt.py`), the two manufacturability rule counts and the
+rules report (`scripts/check_rules.py`: clock trunk wire below M5 apart from
+pin access, and shapes on the reserved M7 tracks), the floorplan and scan
+targets (`scripts/check_floorplan.py`), a shift through every scan chain in
+Verilator and a four-state reset simulation in Icarus on the final netlist
+(`scripts/run_scan_sim.py`, `scripts/run_reset_sim.py`), and agreement of
+flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 
 CI runs `.ci/run`, which installs `rumur` and calls `make test`. A run of it
 from a clean clone took about 56 minutes on this machine: 11 for the sign-off
