@@ -63,13 +63,55 @@ of 15 um that also holds standard cells. Letting vias land in the M4 pins
 was worse: pin access then found no access point at all for ``rd_out[0]`` of
 seven macros (DRT-0073).
 
+A hard placement blockage of 3 um beside each pin edge, followed by detailed
+placement, was tried next; detailed placement could not legalise 3,480 cells
+(DPL-0004, DPL-0033), and the blockage is not in the flow.
+
+A count of the macro pins against the M4 track grid (origin 0.012 um, pitch
+0.048 um) then found the cause that every macro shares: each of the 4,130
+signal pins of the 19 macros has its centre exactly 24 nm, half a pitch, off
+the tracks. The macros are placed with their origin on the track grid, but
+every one is flipped about x (R180 or MX), which moves the pins by the
+macro's height. The router reaches most of these pins with off-track jogs and
+gives up where a channel is crowded.
+
+Checks on the repaired database
+-------------------------------
+
+With the repaired database of run 03 standing in for the final one, these
+parts of ``signoff run`` were run with ``--only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - gatesim
+     - pass, 22 of 22 (every bench run on the synthesised and the scan-stitched, repaired netlist, 2,009 s)
+   * - structure
+     - pass, 7 of 7, with the interface's 36 constant outputs and the unread ``axi_rlast`` listed
+   * - crossings
+     - pass, with the command and status handshakes, the held words and both resets listed
+   * - placement, macros, grid
+     - pass, 4 of 4, 27 of 27, 7 of 7
+   * - sdc, constrained, exceptions
+     - not run: extraction finds no routed net before detailed routing
+
+The own checks on the global-routed database: SLVT share 7.0% (7,889 of
+112,705 cells), clock trunk wire below M5 0 and shapes on reserved M7 tracks
+0 (no detailed wires yet, so only the grid was judged), and the floorplan
+check passes with all sixteen chains traced from ``scan_in`` to
+``scan_out``. The rules report notes 16,482 padded cells with a neighbour
+closer than one site.
+
 Next steps
 ----------
 
-* Give each channel one pin edge, or widen the channels, and keep standard
-  cells out of them with placement blockages, so that the pins escape on M4
-  and M5 without crossing placed logic. This changes the macro row and may
-  need the outline to change, so RTL freeze waits for it.
+* Place each macro so that its flipped pins, not its origin, land on the M4
+  tracks (24 nm higher), and make the floorplan check test the pins' track
+  offset. This changes the macro stage, so the flow reruns from there.
+* Keep standard cells out of the pin-side strip of each channel from global
+  placement on, rather than by legalising afterwards.
 * Judge the change at global route: no overflow before detailed routing.
 * Then run the ECO stage on extracted parasitics, the finish stage and the
   whole sign-off run.
