@@ -72,8 +72,20 @@ puts [format "flow: macro columns %.2f um, channels %.2f um, ends %.2f um" $tota
 
 # Place each pair with its pins facing across the channel
 # Every macro is flipped about x so that its read data, the start of the tightest paths, comes out next to the
-# logic band. The west column of each pair is also flipped about y to face east. Macro y stays on the M4 track
-# grid so every pin meets a track.
+# logic band. The west column of each pair is also flipped about y to face east. The flip moves the pins by
+# the macro's height, so each macro is then raised until its pins, not its origin, sit on the M4 tracks.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+proc pin_track_offset {inst origin pitch} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set box [$iterm getBBox]
+            return [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $pitch}]
+        }
+    }
+    return 0
+}
 set x [expr {$core_left + $end}]
 set index 0
 foreach column $columns width $column_widths {
@@ -94,6 +106,11 @@ foreach column $columns width $column_widths {
         }
         set left [expr {$core_left + ceil(($left - $core_left) / $site_width - 1e-6) * $site_width}]
         place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
+        set offset [pin_track_offset $inst $m4_origin $m4_pitch]
+        if {$offset} {
+            set y [expr {$y + [ord::dbu_to_microns [expr {$m4_pitch - $offset}]]}]
+            place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
+        }
         $inst setPlacementStatus FIRM
         puts [format "flow: %-48s %-6s at %8.3f %8.3f" $name $orientation $left $y]
         set y [expr {$y + $macro_height}]

@@ -92,6 +92,8 @@ def check_macros(block, dbu, core, settings):
     boxes = {inst.getName(): box_um(inst.getBBox(), dbu) for inst in macros}
     row_top = max(box[3] for box in boxes.values()) if boxes else 0.0
     site = block.getRows()[0].getSite().getWidth() / dbu
+    m4_tracks = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4")).getGridY()
+    m4_origin, m4_pitch = m4_tracks[0], m4_tracks[1] - m4_tracks[0]
     for inst in macros:
         name = inst.getName()
         box = boxes[name]
@@ -99,15 +101,23 @@ def check_macros(block, dbu, core, settings):
         faults = []
         below = [other for other, other_box in boxes.items() if other != name
                  and other_box[0] < box[2] - TOLERANCE and other_box[2] > box[0] + TOLERANCE and other_box[3] <= box[1] + TOLERANCE]
-        if not (abs(box[1] - core[1]) < TOLERANCE or below) or box[3] > row_top + TOLERANCE:
+        if not (-TOLERANCE < box[1] - core[1] < m4_pitch / dbu or below) or box[3] > row_top + TOLERANCE:
             faults.append("not in the south row")
         if orientation not in ("MX", "R180"):
             faults.append("not flipped about x")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             faults.append(f"not fixed ({inst.getPlacementStatus()})")
-        if abs(round((box[0] - core[0]) / site) * site - (box[0] - core[0])) > TOLERANCE \
-                or abs(round(box[1] / 0.048) * 0.048 - box[1]) > TOLERANCE:
-            faults.append("off the site and M4 track grid")
+        if abs(round((box[0] - core[0]) / site) * site - (box[0] - core[0])) > TOLERANCE:
+            faults.append("off the site grid")
+        off_track = 0
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() != "SIGNAL":
+                continue
+            pin = iterm.getBBox()
+            if ((pin.yMin() + pin.yMax()) // 2 - m4_origin) % m4_pitch:
+                off_track += 1
+        if off_track:
+            faults.append(f"{off_track} pins off the M4 tracks")
 
         # Find the macro facing its pin edge across the channel
         faces_east = orientation == "R180"
