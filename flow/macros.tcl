@@ -109,7 +109,9 @@ foreach column $columns width $column_widths {
         set offset [pin_track_offset $inst $m4_origin $m4_pitch]
         if {$offset} {
             set y [expr {$y + [ord::dbu_to_microns [expr {$m4_pitch - $offset}]]}]
-            place_macro -macro_name $name -location [list $left $y] -orientation $orientation -exact
+            lassign [$inst getLocation] origin_x origin_y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $origin_x [expr {$origin_y + $m4_pitch - $offset}]
         }
         $inst setPlacementStatus FIRM
         puts [format "flow: %-48s %-6s at %8.3f %8.3f" $name $orientation $left $y]
