@@ -104,12 +104,26 @@ check passes with all sixteen chains traced from ``scan_in`` to
 ``scan_out``. The rules report notes 16,482 padded cells with a neighbour
 closer than one site.
 
+The macro stage now raises each macro until its pins sit on the tracks
+(24 nm for every macro here), and the floorplan check counts pins off the
+tracks: all 4,130 on the old floorplan, none on the new one. As a trial, the
+repaired database was shifted by the same 24 nm and routed again with the
+same scripts. Global routing then left 384 overflow (M4 2, M5 214, M6 168),
+and detailed routing went past the point of the earlier failure without a
+DRT-0255::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 16281 violations.
+
+The session ended before that trial finished, and the trial's database is
+not the one the committed flow builds, since placement runs after the macro
+stage.
+
 Next steps
 ----------
 
-* Place each macro so that its flipped pins, not its origin, land on the M4
-  tracks (24 nm higher), and make the floorplan check test the pins' track
-  offset. This changes the macro stage, so the flow reruns from there.
+* Run the flow again from the macro stage, which now puts the pins on the
+  tracks.
 * Keep standard cells out of the pin-side strip of each channel from global
   placement on, rather than by legalising afterwards.
 * Judge the change at global route: no overflow before detailed routing.

@@ -18,8 +18,9 @@ by the project's own Yosys and OpenROAD Tcl flow driven by make.
 **Status: not signed off.** The flow runs from RTL through scan stitching,
 clock trees, repair and global routing (runs 03 and 04). Detailed routing
 stopped in its first pass on 64 nets at macro pins (run 04): every macro pin
-sits half an M4 pitch off the track grid, because the macros are placed by
-their origin and then flipped. There is no routed layout, GDS or whole
+sat half an M4 pitch off the track grid, because the macros were placed by
+their origin and then flipped. The macro stage now puts the pins on the
+tracks; the flow has not been run through again since. There is no routed layout, GDS or whole
 `signoff run` yet, and the routed timing, IR
 drop, DRC and LVS figures below are not measured. The project's own checks
 are written, each is seen to fail on a bad input (`make checks-bad`), and
