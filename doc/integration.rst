@@ -31,6 +31,18 @@ In mode ``scan_shift`` both clocks run at 10 ns with ``scan_en`` and
 you see the insertion delay in the Liberty model's port timing. Hold
 ``scan_en`` and ``test_mode`` at 0 in functional mode.
 
+Scan chains
+-----------
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, with their
+pins on the south edge. Chains 0 to 14 hold the ``clk`` registers, about 1,726
+each, and chain 15 holds the 219 ``pclk`` registers. Every scan flop has only
+an inverted output, so a chain of odd length returns the shifted pattern
+inverted. The flow writes the order of each chain to
+``build/flow/reports/scan_chains.txt``, and ``make scan-sim`` shifts a pattern
+through every chain of the final netlist. No chain ends on the first stage of
+a synchroniser.
+
 Resets
 ------
 
