@@ -47,7 +47,7 @@ Detailed routing
 ----------------
 
 Detailed routing was started with the 545 overflow left, against the rule of
-starting only from a clean global route, to learn within the session whether
+starting only from a clean global route, to learn early whether
 the router could take it. After pin access and about a fifth of the first
 pass it stopped::
 
@@ -115,7 +115,7 @@ DRT-0255::
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 30% with 16281 violations.
 
-The session ended before that trial finished, and the trial's database is
+The trial was stopped before it finished, and its database is
 not the one the committed flow builds, since placement runs after the macro
 stage.
 
