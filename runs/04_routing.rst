@@ -113,7 +113,12 @@ and detailed routing went past the point of the earlier failure without a
 DRT-0255::
 
     [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 30% with 16281 violations.
+        Completing 100% with 50512 violations.
+    [INFO DRT-0199]   Number of violations = 65313.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The first pass ends with many markers, as it usually does; whether the later
+passes clear them was not seen.
 
 The trial was stopped before it finished, and its database is
 not the one the committed flow builds, since placement runs after the macro
