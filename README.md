@@ -100,10 +100,11 @@ Verilator and a four-state reset simulation in Icarus on the final netlist
 flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 
 CI runs `.ci/run`, which installs `rumur` and calls `make test`. A run of it
-from a clean clone took about 56 minutes on this machine: 11 for the sign-off
-function checks with mutants, 5 for synthesis and floorplan, 35 for
-timing-driven global placement and 5 for the early sign-off run and the
-floorplan check. That is well inside the 180-minute limit but above the
+from a clean clone with an empty `HOME` took 65 minutes on this machine,
+with a routing job of twelve threads beside it: about 12 for the sign-off
+function checks with mutants and coverage, 5 for synthesis and floorplan, 40
+for timing-driven global placement and 6 for the early sign-off run and the
+floorplan checks. That is inside the 180-minute limit but above the
 20-minute aim, because global placement of about 98,000 cells dominates.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
