@@ -193,8 +193,10 @@ puts [format "flow: macros at %.1f ps after %d delay buffers, %.1f ps ahead of t
     [expr {[macro_mean $macro_clocks] * 1e12}] $chain [expr {($register_mean - [macro_mean $macro_clocks]) * 1e12}]]
 
 # Give the trunks their rule
-# Nets above the leaf buffers route on M5 and M6 at twice the width and spacing.
-create_ndr -name clock_trunk -spacing {M5:M6 *2} -width {M5:M6 *2}
+# Nets above the leaf buffers route on M5 and M6 at twice the spacing. The width stays at the minimum: the
+# kit's width tables on M5 (0.024, 0.12 um, ...) and M6 (0.032, 0.16 um, ...) allow no double width, and
+# double-width trunks broke the rectangle-only rule on M5 in the first detailed routing trial.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 set trunks 0
 foreach entry [clock_nets $block] {
     lassign $entry net port trunk gated

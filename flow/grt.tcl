@@ -24,7 +24,7 @@ read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
 
 # Keep the trunk rule on the trunks above the clock gates
-# Below a gate the trunks are a few microns long, and double width and spacing there only takes tracks
+# Below a gate the trunks are a few microns long, and double spacing there only takes tracks
 # from the crowded channels between the macros.
 set cleared 0
 foreach net [$block getNets] {

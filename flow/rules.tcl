@@ -16,7 +16,8 @@ foreach lib [[ord::get_db] getLibs] {
         }
         set inputs {}
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            # A flop's CLK pin has the CLOCK signal type, so both types count as inputs here
+            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                 lappend inputs [$mterm getName]
             }
         }
