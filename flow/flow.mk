@@ -15,10 +15,10 @@ export SDC_FUNC := constraints/chital_mtt_func.sdc
 export SDC_FUNC_SCAN := constraints/chital_mtt_func_scan.sdc
 export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
 export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
-# Stages from the clock tree on run with eight threads, and detailed routing with twelve, pinned so that
+# Stages from the clock tree on run with eight threads, and detailed routing with fourteen, pinned so that
 # their results repeat
 export LATE_THREADS := 8
-export ROUTE_THREADS := 12
+export ROUTE_THREADS := 14
 
 export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
