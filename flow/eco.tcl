@@ -60,7 +60,23 @@ if {$misses} {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 85
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization 85
+    # Legalise only new and resized cells: every unchanged cell is locked, so that no routed cell moves under
+    # the wires that stay. In the first trial, legalising everything moved cells by 6,029 um in all, and the
+    # router's first pass then met 400,969 markers.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "flow: [llength $locked] unchanged cells locked for legalisation"
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement
 
     # Drop the wires of every net on a new, resized or moved cell
