@@ -2,8 +2,8 @@ Run 05: the flow again from the macro stage, through detailed routing
 =====================================================================
 
 This run rebuilt the block from the macro stage on, with the macros raised
-onto the M4 tracks (run 04), in ``build/r3`` at commit ``dc36f40`` with the
-thread counts of that commit's flow. Synthesis and the floorplan stage were
+onto the M4 tracks (run 04), in ``build/r3`` with the flow of commit
+``07d202c`` (detailed routing at 14 threads, fill of all three flavours). Synthesis and the floorplan stage were
 unchanged from run 03 and were reused.
 
 Two faults were found and mended before it started:
@@ -137,3 +137,54 @@ flavours it placed 680,174 fillers. To have a whole sign-off run on a routed,
 streamed layout while the ECO stage was mended, the routed database from
 before the ECO was finished and streamed on its own (``build/r3p``), with
 the same finish script and stream-out.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/chital_mtt.toml -D flow=build/r3p/flow -j 8 --record``
+on that database (the first attempt, at -j 6 beside the ECO session, was
+killed for lack of memory after 16 minutes). Results as printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, bench, coverage, placement, equiv, crossings, grid, parasitics, corners
+     - pass
+   * - gatesim
+     - pass, 22 of 22 (1,431 s)
+   * - lvs
+     - pass, 7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck)
+   * - drc
+     - pass, 3 of 3 (116 of 578 windows; 61,159 markers in 15 rules that stock blocks break too, not judged)
+   * - mutants
+     - pass, 2 of 2, with five survivors listed in the README
+   * - power
+     - pass, 4 of 4 (SRAMs at the 2.0 mW of the limits)
+   * - slack
+     - fail: func SS setup -170.3 ps (463 of 55,259 endpoints); hold -85.2 ps at SS, -87.8 ps at TT and
+       -91.1 ps at FF in both modes (648 endpoints at FF)
+   * - electrical
+     - fail: slew over 0.32 ns on 170 pins at SS, 93 at TT, 99 at FF (worst 0.540 ns)
+   * - antenna, rebuilt, frozen
+     - N/A (the kit has no antenna rules; no view listed; nothing frozen)
+   * - routing, ir, clocks, sdc, constrained, exceptions, rtl, macros, goals, record
+     - no result: the run had not ended when this record was written (77 minutes in, the timing audit and
+       the routing check's tiles were still running)
+
+The worst slacks equal the flow's own after detailed routing to the tenth of
+a picosecond (-170.3 ps setup at SS, -91.1 ps hold at FF).
+
+The own checks on the final database of ``build/r3p``: SLVT share 7.0%
+(7,857 of 112,902 cells, pass); floorplan check pass (placed utilisation
+60.7%); scan shift simulation of all 16 chains pass; four-state reset
+simulation pass; rules check fail on clock trunk wire below M5 (7,713
+segments, 3,180.3 um on M2 and M3: short hops from a clock gate or buffer to
+the next buffer, inside one GCell), with 0 shapes on reserved M7 tracks and
+0 padded cells with a neighbour closer than one site. The flat-timing check
+was not run in this session.
+
+The picture ``runs/layout_routed.png`` is OpenROAD's ``save_image -width
+1600`` of the detailed-routed database (``5_2_route.odb``), reduced to 1,200
+pixels and 96 colours with ImageMagick's ``convert``.

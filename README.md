@@ -13,20 +13,25 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Layout after clock trees and repair](runs/layout_repaired.png)
+![Layout after detailed routing, run 05](runs/layout_routed.png)
 
-**Status: not signed off.** The flow runs from RTL through scan stitching,
-clock trees, repair and global routing (runs 03 and 04). Detailed routing
-stopped in its first pass on 64 nets at macro pins (run 04): every macro pin
-sat half an M4 pitch off the track grid, because the macros were placed by
-their origin and then flipped. The macro stage now puts the pins on the
-tracks; the flow has not been run through again since. There is no routed layout, GDS or whole
-`signoff run` yet, and the routed timing, IR
-drop, DRC and LVS figures below are not measured. The project's own checks
-are written, each is seen to fail on a bad input (`make checks-bad`), and
-those that can run before detailed routing were run on the global-routed
-database. RTL freeze has not been declared, because the fix for detailed
-routing changes the macro row and may change the outline.
+**Status: not signed off.** Run 05 (runs/05_full_pass.rst) took the block
+from the macro stage through placement, clock trees, scan, repair, global
+and detailed routing. Detailed routing converged to 5 markers (M4 spacing at
+the top pin of five lower macros in stacked pairs) with no antenna
+violation. The ECO stage has not run to its end: its first round moved
+routed cells when legalising and was stopped; it now locks unchanged cells,
+which is not yet tried. The routed database from before the ECO was
+finished (fill, GDS) and judged by one whole `signoff run` (`build/r3p`). Of its checks, slack and
+electrical fail (below); gatesim, LVS, DRC, power, equivalence, crossings,
+placement, grid, coverage and mutants pass. The run had not ended when this
+submission was made: routing, IR drop, the timing audit (sdc, constrained,
+exceptions, clocks), rtl, macros, goals and record have no result here, and
+there is no verdict.
+Every miss stands in signoff/pending. RTL freeze is declared at this run:
+the RTL, the macro row and the outline (332.64 x 166.32 um) stay as they
+are; the floorplan still needs a gap between stacked macros, which moves no
+macro column and changes no outline.
 
 ## Targets
 
@@ -35,15 +40,26 @@ routing changes the macro row and may change the outline.
 | hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | not measured; after repair on placement parasitics SS setup +3.0 ps, FF hold +7.7 ps; on the global-route estimate SS setup -83.7 ps, FF hold -79.0 ps | runs/03, runs/04 |
-| SLVT share | at most 32% of cells | 7.0% (global-routed database, `check_vt.py`) | runs/04 |
-| static IR drop | at most 2% per rail | not run | |
-| clock trunk wire below M5 | zero | not measured on routed wires (no detailed routing yet) | |
-| block shapes on reserved M7 tracks | zero | 0 grid shapes (global-routed database, `check_rules.py`); signal wires not measured | runs/04 |
-| one site of padding on scan flops and cells of four or more inputs | kept | missed: 16,482 padded cells have a neighbour closer than one site (`check_rules.py`) | runs/04 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed before the ECO stage: func SS setup -170.3 ps (463 endpoints); hold -85.2 ps at SS, -91.1 ps at FF (648 endpoints at FF), both modes; slew over 0.32 ns on 170 pins at SS. The flow's own extraction gave the same worst slacks | run 05, whole `signoff run` (before the ECO stage) |
+| SLVT share | at most 32% of cells | 7.0% (7,857 of 112,902 cells, `check_vt.py` on the final database) | run 05 |
+| static IR drop | at most 2% per rail | not measured: the whole run's IR check had not ended | run 05, `signoff run` |
+| clock trunk wire below M5 | zero | missed: 7,713 segments, 3,180.3 um on M2 and M3 (`check_rules.py` on the final database) | run 05 |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 05 |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 05 |
+| global route with no overflow before detailed routing | zero | missed: 411 (M5 200, M6 202) | run 05 |
+| detailed routing clean | zero markers | missed: 5 (M4 spacing at stacked macros) | run 05 |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 112,705 after clock trees and repair | runs/01, runs/02, runs/04 |
+| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 112,902 after clock trees and repair | runs/01, runs/02, run 05 |
+
+Five mutants survive the bench in the whole sign-off run of run 05 (the
+check passes at 27 of 30 and 18 of 20, but each survivor still needs a
+better test): the test enable of a clock gate inverted
+(`rtl/mtt_clock_gate.sv` line 10), bit 4 of the walker's beat count stuck at
+0 (`rtl/mtt_walker.sv` line 318), a reset constant bit in the arbiter's hole
+pointer inverted (`rtl/mtt_arbiter.sv` line 344), a replay entry's load
+condition stuck at 1 (`rtl/mtt_replay.sv` line 371), and the arbiter's sweep
+request stuck at 1 (`rtl/mtt_arbiter.sv` line 312).
 
 The cell count is about twice the estimate at the smallest accepted
 `NUM_WALKS`. The difference is storage that the estimate did not count (see
