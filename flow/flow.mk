@@ -15,8 +15,8 @@ export SDC_FUNC := constraints/chital_mtt_func.sdc
 export SDC_FUNC_SCAN := constraints/chital_mtt_func_scan.sdc
 export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
 export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
-# Stages from the clock tree on run with eight threads, and detailed routing with fourteen, pinned so that
-# their results repeat
+# Global placement and the stages from the clock tree on run with eight threads, and detailed routing with
+# fourteen, pinned so that their results repeat
 export LATE_THREADS := 8
 export ROUTE_THREADS := 14
 
@@ -69,14 +69,14 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(LIB_TARGETS)
 
 # Floorplan stages, each from the previous checkpoint
 FLOORPLAN_VARS := TECH_LEF CELL_LEFS MACRO_LEFS SITE DIE_WIDTH DIE_HEIGHT CORE_MARGIN
-MACRO_VARS := MACRO_HALO MACRO_ROW_HALO_Y
+MACRO_VARS := MACRO_HALO MACRO_ROW_HALO_Y MACRO_STACK_GAP
 PINS_VARS :=
 RULES_VARS :=
 PDN_VARS := M5_STRAP_PITCH M6_STRAP_PITCH M8_STRAP_PITCH M9_STRAP_PITCH
 PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETUP_MARGIN_PS MACRO_LIBS
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_MACRO_TOLERANCE_PS CTS_MACRO_BRANCHES CTS_MACRO_BRANCH_BUFFER
 REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS
-GRT_VARS := GRT_ADJUSTMENT GRT_ITERATIONS
+GRT_VARS := GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
 ROUTE_VARS := ROUTE_END_ITERATION
 FINAL_VARS := FILL_CELLS GDS_FILES KLAYOUT_TECH
 
@@ -138,7 +138,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 
 stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
 stage_number = $(firstword $(subst _, ,$(@F)))
-OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(TOOL_THREADS),$(if $(filter 5_2_route.odb 5_3_eco.odb,$(@F)),$(ROUTE_THREADS),$(LATE_THREADS)))
+OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(if $(filter 3_1_global.odb,$(@F)),$(LATE_THREADS),$(TOOL_THREADS)),$(if $(filter 5_2_route.odb 5_3_eco.odb,$(@F)),$(ROUTE_THREADS),$(LATE_THREADS)))
 
 $(FLOW_DIR)/%.odb:
 	@echo "flow: $*"

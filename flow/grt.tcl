@@ -49,13 +49,35 @@ foreach net [$block getNets] {
 puts "flow: trunk rule taken off $cleared nets below clock gates"
 
 # Route globally
-# Congestion is reported and left for detailed routing rather than stopping the stage, and timing is
-# repaired on the extracted parasitics after detailed routing. Over the macro row only M6 runs east-west,
-# so the upper layers keep more of their capacity.
+# Congestion is reported and left for detailed routing rather than stopping the stage. Over the macro row
+# only M6 runs east-west, so the upper layers keep more of their capacity.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# Repair timing on the global-route estimate, then route the changed nets again
+# In run 05 the estimate here read SS setup -112.2 ps and FF hold -79.9 ps, and every repair was left to the
+# ECO stage after detailed routing, whose first round moved routed cells and was stopped. Repairing here
+# lets detailed routing take the new cells once. Routed slack was 58 ps (setup) and 11 ps (hold) below this
+# estimate in run 05, hence the margins.
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "flow: before repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -max_utilization 80
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+check_placement
 
 global_connect
 

@@ -115,7 +115,9 @@ foreach column $columns width $column_widths {
         }
         $inst setPlacementStatus FIRM
         puts [format "flow: %-48s %-6s at %8.3f %8.3f" $name $orientation $left $y]
-        set y [expr {$y + $macro_height}]
+        # Leave a gap above each macro of a stack: after the flip the lower macro's top pin lies 48 nm below its
+        # top edge, and abutting the upper macro there broke M4 spacing in run 05's detailed routing
+        set y [expr {$y + $macro_height + $::env(MACRO_STACK_GAP)}]
         set right [expr {max($right, $left + $macro_width)}]
     }
     set x [expr {max($right, $x + $width)}]

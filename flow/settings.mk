@@ -37,6 +37,7 @@ export CORE_MARGIN = 2.16
 # Macros
 export MACRO_HALO = 1.0
 export MACRO_ROW_HALO_Y = 1.08
+export MACRO_STACK_GAP = 0.54
 
 # Power grid
 export M5_STRAP_PITCH = 5.4
@@ -75,6 +76,8 @@ export ECO_HOLD_MARGIN_PS = 5
 export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1
 # Each round of congestion iterations took about a minute at this size; the rest is left to detailed routing.
 export GRT_ITERATIONS = 3
+export GRT_SETUP_MARGIN_PS = 20
+export GRT_HOLD_MARGIN_PS = 15
 # Detailed routing stops after twelve passes; what it leaves is reported and taken up by the ECO stage.
 export ROUTE_END_ITERATION = 12
 
