@@ -589,6 +589,13 @@ module chital_mtt_tb;
   logic [127:0] evt_held_data;
   longint evt_valid_cycles = 0;
 
+  // Event transfers and FAULTS reads, timed for the status crossing check
+  bit status_watch = 1'b0;
+  real event_left_ns[$];
+  real faults_read_ns[$];
+  logic [31:0] faults_read_value[$];
+  real pclk_rise_ns = 0.0;
+
   function automatic bit ready_draw(int percent);
     if (percent >= 100) return 1'b1;
     if (percent <= 0) return 1'b0;
@@ -629,6 +636,7 @@ module chital_mtt_tb;
       fail($sformatf("event %h withdrawn or changed before its transfer", evt_held_data));
     if (rst_n && evt_valid) evt_valid_cycles++;
     if (rst_n && evt_valid && evt_ready) check_event(evt_data);
+    if (rst_n && evt_valid && evt_ready && status_watch) event_left_ns.push_back($realtime);
     evt_held <= rst_n && evt_valid && !evt_ready;
     evt_held_data <= evt_data;
     evt_ready <= ready_draw(evt_ready_pct);
@@ -664,6 +672,16 @@ module chital_mtt_tb;
 
   always @(posedge pclk) begin : apb_reset_monitor
     if (!presetn && apb_psel && apb_penable && apb_pready) fail("apb_pready is high while presetn is low");
+  end
+
+  // Sample FAULTS reads in their access phase, with the last pclk edge whose copy they can show
+  always @(posedge pclk) pclk_rise_ns = $realtime;
+
+  always @(negedge pclk) begin : faults_watch
+    if (status_watch && apb_psel && apb_penable && !apb_pwrite && apb_paddr == REG_FAULTS) begin
+      faults_read_ns.push_back(pclk_rise_ns);
+      faults_read_value.push_back(apb_prdata);
+    end
   end
 
   // Host interface: AXI read slave
@@ -705,6 +723,14 @@ module chital_mtt_tb;
   bit axi_returning = 1'b0;
   logic [4:0] axi_return_id = '0;
   longint unsigned axi_return_line = 0;
+
+  // Beats with ids that no read of the block carries
+  typedef struct {
+    logic [4:0] id;
+    logic [255:0] data;
+  } axi_stray_t;
+
+  axi_stray_t axi_strays[$];
 
   initial for (int i = 0; i < 32; i++) axi_id_busy[i] = 1'b0;
 
@@ -774,6 +800,7 @@ module chital_mtt_tb;
       axi_reads.delete();
       for (int i = 0; i < 32; i++) axi_id_busy[i] = 1'b0;
       axi_returning = 1'b0;
+      axi_strays.delete();
       axi_ar_held = 1'b0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
@@ -784,14 +811,22 @@ module chital_mtt_tb;
       axi_ar_held_address = axi_araddr;
       axi_ar_held_id = axi_arid;
       if (axi_arvalid && axi_arready) axi_take_read();
-      if (axi_rvalid && axi_rready) begin
+      if (axi_rvalid && axi_rready && axi_returning) begin
         axi_id_busy[axi_return_id] = 1'b0;
         axi_line_return_cycle[axi_return_line] = cycle;
         axi_returning = 1'b0;
       end
       if (!axi_rvalid || axi_rready) begin
-        pick = axi_pick_return();
-        if (pick >= 0) begin
+        pick = -1;
+        if (axi_strays.size() == 0) pick = axi_pick_return();
+        if (axi_strays.size() > 0) begin
+          axi_rvalid <= 1'b1;
+          axi_rid <= axi_strays[0].id;
+          axi_rdata <= axi_strays[0].data;
+          axi_rresp <= 2'b00;
+          axi_rlast <= 1'b1;
+          void'(axi_strays.pop_front());
+        end else if (pick >= 0) begin
           axi_rvalid <= 1'b1;
           axi_rid <= axi_reads[pick].id;
           axi_rdata <= axi_reads[pick].data;
@@ -830,6 +865,8 @@ module chital_mtt_tb;
   bit ft_known_stage2 = 1'b0;
   int ft_quiet = 0;
   longint ft_out_beats = 0;
+  logic [575:0] ft_out_previous = '0;
+  bit ft_run_previous = 1'b0;
 
   function automatic logic [511:0] random_wide();
     logic [511:0] value;
@@ -866,6 +903,13 @@ module chital_mtt_tb;
         fail("ftout data or byte enables differ from the valid beat of two edges earlier");
     end
     if (!rst_n && core_reset_edges >= (core_started ? 2 : 5) && ftout_side[0]) fail("ftout_side[0] is high in core reset");
+
+    // Check that data and byte enables hold the last valid beat between beats
+    if (rst_n && ft_run_previous && !ftout_side[0] && {ftout_data, ftout_be} != ft_out_previous)
+      fail("ftout data or byte enables changed on an edge without a valid beat");
+    ft_out_previous <= {ftout_data, ftout_be};
+    ft_run_previous <= rst_n;
+
     if (rst_n && ftout_side[0]) ft_out_beats++;
     if (ft_probe_driven && ft_probe_edge < 0 && ftin_side[0] && ftin_data == ft_probe_data) ft_probe_edge = cycle;
     if (ft_probe_edge >= 0 && ft_latency < 0 && ftout_side[0] && ftout_data == ft_probe_data)
@@ -895,6 +939,7 @@ module chital_mtt_tb;
   localparam int APB_COMMAND = 2;
   localparam int APB_POLL = 3;
   localparam int APB_WRITE_TWICE = 4;
+  localparam int APB_WATCH = 5;
 
   // One process owns the APB bus; tests hand it operations
   bit apb_client_lock = 1'b0;
@@ -994,6 +1039,21 @@ module chital_mtt_tb;
             apb_transfer(1'b1, apb_operation_address, apb_operation_data, 1'b0, data);
             apb_transfer(1'b1, apb_operation_address, apb_operation_arguments[0], apb_operation_expect_error, data);
           end
+          APB_WATCH: begin
+            // Start each setup phase on the edge that ends the access phase before it
+            apb_psel <= 1'b1;
+            apb_pwrite <= 1'b0;
+            apb_paddr <= apb_operation_address;
+            apb_penable <= 1'b0;
+            while (status_watch) begin
+              @(posedge pclk);
+              apb_penable <= 1'b1;
+              @(posedge pclk);
+              if (!apb_pready) fail($sformatf("APB read of %h waited in a back-to-back run", apb_operation_address));
+              apb_penable <= 1'b0;
+            end
+            apb_psel <= 1'b0;
+          end
           default: apb_poll(apb_operation_bit, apb_operation_value, 4000, apb_result);
         endcase
         apb_go = 1'b0;
@@ -1039,6 +1099,15 @@ module chital_mtt_tb;
     apb_operation_expect_error = expect_error;
     apb_call(APB_READ);
     data = apb_result;
+    apb_client_lock = 1'b0;
+  endtask
+
+  // Read one register back to back while status_watch is set
+  task automatic apb_watch(logic [11:0] address);
+    while (apb_client_lock) @(posedge pclk);
+    apb_client_lock = 1'b1;
+    apb_operation_address = address;
+    apb_call(APB_WATCH);
     apb_client_lock = 1'b0;
   endtask
 
@@ -1410,12 +1479,12 @@ module chital_mtt_tb;
       for (int r = 0; r < 16; r++) send(1'(k + r), make_request((k + r) % 32, keys[k], r));
     wait_answered();
 
-    note("measuring hit latency on idle ports");
+    note("measuring hit latency on idle ports, with the idle gap varied over three cycles");
     latency_max = 0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 9; i++) begin
       send(1'(i), random_request(i, keys[$urandom_range(15)]));
       wait_answered();
-      wait_cycles(12);
+      wait_cycles(12 + i % 3);
       latency = int'(queue_latency[i]);
       if (latency != 6) fail($sformatf("hit latency %0d cycles on %s, the interface states 6", latency, port_name(1'(i))));
       if (latency > latency_max) latency_max = latency;
@@ -1457,10 +1526,13 @@ module chital_mtt_tb;
     if (ft_latency != 2) fail($sformatf("feedthrough latency %0d cycles", ft_latency));
   endtask
 
-  // misses: walks, fills, cold bursts, miss storm, same key set (R4, R5, R7)
+  // misses: walks, fills, cold bursts, miss storm, same key set, beats of unknown ids (R4, R5, R7)
 
   task automatic test_misses();
     localparam int REUSE_KEY = 24'h07A0EE;
+    localparam int STRAY_KEY = 24'h069010;
+    longint unsigned stray_lines[$];
+    longint stray_answered;
     int warm_keys[$];
     longint reads_before;
     int burst_keys[$];
@@ -1691,9 +1763,37 @@ module chital_mtt_tb;
     make_key(24'h060105, 4);
     for (int i = 0; i < 8; i++) send(1'(i), make_request(114 + i, 24'h060105, 3, i * 64, 64));
     wait_answered();
+
+    note("beats with ids of no outstanding read, while every walk slot holds a key read, then a table read");
+    for (int k = 0; k < 8; k++) make_key(STRAY_KEY + 16 * k, 8);
+    for (int phase = 0; phase < 2; phase++) begin
+      stray_lines.delete();
+      stray_answered = 0;
+      for (int k = 0; k < 8; k++) begin
+        line = (phase == 0) ? key_line_of(24'(STRAY_KEY + 16 * k), KEY_BASE) : line_of_page(STRAY_KEY + 16 * k, 4);
+        stray_lines.push_back(line);
+        axi_hold[line] = 1'b1;
+        stray_answered += queue_answered[120 + k];
+        send(1'(k), make_request(120 + k, STRAY_KEY + 16 * k, 4 * phase, 8, 8));
+      end
+      // Hold a read in every walk slot, since each slot compares the beat id with its own number
+      for (int k = 0; k < 8; k++) wait_for_read(stray_lines[k], 0);
+      if (axi_reads.size() != 8)
+        fail($sformatf("%0d reads held instead of one in each of the 8 walk slots", axi_reads.size()));
+      foreach (axi_reads[i])
+        for (int high = 1; high < 4; high++) axi_strays.push_back('{id: axi_reads[i].id + 5'(8 * high), data: '0});
+      note($sformatf("%0d reads held, %0d beats sent with their ids plus 8, 16 and 24", axi_reads.size(),
+                     axi_strays.size()));
+      while (axi_strays.size() > 0) @(posedge clk);
+      wait_cycles(30);
+      for (int k = 0; k < 8; k++) stray_answered -= queue_answered[120 + k];
+      if (stray_answered != 0) fail("a beat with an id of no outstanding read answered a request");
+      foreach (stray_lines[k]) axi_release(stray_lines[k]);
+      wait_answered(3000);
+    end
   endtask
 
-  // faults: causes, events, resolution, repeated abort, event backpressure (R8, R12, M1)
+  // faults: causes, events, resolution, repeated abort, event backpressure, FAULTS copy age (R8, R12, M1)
 
   task automatic test_faults();
     localparam int HIT_KEY = 24'h60007;
@@ -1723,6 +1823,10 @@ module chital_mtt_tb;
     longint unsigned line;
     int reads_before;
     int hit_keys[$];
+    int faults_base;
+    logic [8:0] watch_slots[24];
+    int shown;
+    real shown_min_ns;
     start(0, 63);
     make_key(HIT_KEY, 8);
     make_key(BAD_KEY, 8, 4'hF, 1'b1, MAIN_DOMAIN, 1'b0);
@@ -1941,6 +2045,56 @@ module chital_mtt_tb;
     evt_ready_pct = 100;
     for (int i = 0; i < 12; i++) wait_event(30 + i, slots[i], CAUSE_KEY_INVALID);
     for (int i = 0; i < 12; i++) resolve(30 + i, slots[i], ACTION_ABORT);
+    wait_answered();
+    check_counters();
+
+    note("24 faults released one at a time, 57 cycles apart, while FAULTS is read back to back");
+    evt_ready_pct = 0;
+    for (int i = 0; i < 24; i++) send(1'(i), make_request(30 + i, STALL_KEY, i % 4));
+    wait_answered(40000, 24);
+    wait_cycles(300);
+    faults_base = faults_since_reset;
+    event_left_ns.delete();
+    faults_read_ns.delete();
+    faults_read_value.delete();
+    status_watch = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 24; i++) begin
+          wait_cycles(56);
+          @(negedge clk);
+          evt_ready_pct = 100;
+          @(negedge clk);
+          evt_ready_pct = 0;
+        end
+        wait_cycles(100);
+        status_watch = 1'b0;
+      end
+      apb_watch(REG_FAULTS);
+    join
+    evt_ready_pct = 100;
+    if (event_left_ns.size() != 24)
+      fail($sformatf("%0d of 24 events left on single evt_ready pulses", event_left_ns.size()));
+    // A copy loads on the third pclk edge after its capture, two for the synchroniser and one to load, so no
+    // count can show within 20 ns of its event
+    shown_min_ns = 1.0e9;
+    foreach (faults_read_value[i]) begin
+      shown = int'(faults_read_value[i]) - faults_base;
+      if (shown < 0 || shown > event_left_ns.size()) begin
+        fail($sformatf("FAULTS read %0d with %0d events counted before the watch and %0d during it",
+                       faults_read_value[i], faults_base, event_left_ns.size()));
+      end else if (shown > 0) begin
+        if (faults_read_ns[i] - event_left_ns[shown - 1] < shown_min_ns)
+          shown_min_ns = faults_read_ns[i] - event_left_ns[shown - 1];
+        if (faults_read_ns[i] - event_left_ns[shown - 1] < 20.0)
+          fail($sformatf("FAULTS showed event %0d in a read at %0.1f ns, %0.1f ns after the event left", shown,
+                         faults_read_ns[i], faults_read_ns[i] - event_left_ns[shown - 1]));
+      end
+    end
+    note($sformatf("%0d FAULTS reads; a count showed %0.1f ns after its event at the earliest",
+                   faults_read_value.size(), shown_min_ns));
+    for (int i = 0; i < 24; i++) wait_event(30 + i, watch_slots[i], CAUSE_KEY_INVALID);
+    for (int i = 0; i < 24; i++) resolve(30 + i, watch_slots[i], ACTION_ABORT);
     wait_answered();
     check_counters();
   endtask
@@ -2444,7 +2598,7 @@ module chital_mtt_tb;
     check_counters();
   endtask
 
-  // backpressure: every ready held low in turn, one response port stalled (R4)
+  // backpressure: every ready held low in turn, one response port stalled, replay ahead of a port (R4)
 
   task automatic backpressure_phase(string name, int cycles, int keys[$], bit tx_only_misses = 1'b0);
     longint rx_before;
@@ -2463,11 +2617,16 @@ module chital_mtt_tb;
   endtask
 
   task automatic test_backpressure();
+    localparam int LIST_KEY = 24'h94000 + 12;
     int keys[$];
     longint rx_before;
     longint tx_before;
     longint start_cycle;
     real rate;
+    logic [8:0] slot;
+    longint list_before;
+    longint others_before;
+    longint others;
     start(0, 63);
     for (int k = 0; k < 8; k++) begin
       make_key(24'h93000 + 16 * k + 11, 16);
@@ -2557,6 +2716,38 @@ module chital_mtt_tb;
     auto_resolve = 1'b0;
     wait_cycles(100);
     while (auto_events.size() > 0 || command_busy) @(posedge clk);
+    wait_answered();
+
+    note("a replayed list takes each freed TX credit ahead of the port's own requests");
+    make_key(LIST_KEY, 8);
+    set_page(LIST_KEY, 7, 1'b0, 1'b1);
+    warm(LIST_KEY, 40, 7);
+    send(1'b0, make_request(40, LIST_KEY, 7));
+    wait_event(40, slot, CAUSE_PAGE_INVALID);
+    for (int i = 0; i < 16; i++) send(1'b0, make_request(40, LIST_KEY, i % 7, 8 * i, 8));
+    wait_answered(5000, 17);
+    wait_cycles(20);
+    txrsp_ready_pct = 25;
+    for (int i = 0; i < 600; i++) send(1'b0, hit_from(keys, 0, 32));
+    wait_cycles(100);
+    // Replays rank above the ports, so only responses already queued or in the pipeline can pass the list
+    list_before = queue_answered[40];
+    fork
+      resolve(40, slot, ACTION_ABORT);
+      begin
+        while (queue_answered[40] == list_before) @(posedge clk);
+        others_before = answered[0] - queue_answered[40];
+        start_cycle = cycle;
+        while (queue_answered[40] < list_before + 17 && cycle - start_cycle < 20000) @(posedge clk);
+        others = answered[0] - queue_answered[40] - others_before;
+      end
+    join
+    note($sformatf("the list of 16 was answered in %0d cycles beside %0d other responses, %0d requests to send",
+                   cycle - start_cycle, others, send_q[0].size()));
+    if (queue_answered[40] < list_before + 17) fail("a replayed list of 16 was not answered within 20000 cycles");
+    if (others > 24)
+      fail($sformatf("%0d TX responses of other queues left while a replayed list of 16 was answered", others));
+    txrsp_ready_pct = 100;
     wait_answered();
   endtask
 
