@@ -51,7 +51,10 @@ extract $block 5_2_route
 set misses [report_slack "after routing"]
 
 # Repair what routing left, then route the changed nets again
-if {$misses} {
+if {$misses && !$::env(ECO_REPAIR)} {
+    puts "flow: ECO repair is off (ECO_REPAIR 0), so the misses after routing are left as they are"
+}
+if {$misses && $::env(ECO_REPAIR)} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]

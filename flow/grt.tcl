@@ -70,13 +70,28 @@ foreach corner {ss ff} {
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -max_utilization 80
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
+
+# Repair hold on the global-route estimate, with placement estimates for the nets that repair changes
+# Under global-route parasitics every hold buffer reroutes its nets globally (40 minutes in run 06 without
+# an end in sight), so the estimate is written out and read back over placement parasitics. Incremental
+# routing starts ahead of the repair, so that the router hears of every new net.
+estimate_parasitics -global_routing -spef_file $::env(FLOW_DIR)/5_1_grt_estimate.spef
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(FLOW_DIR)/5_1_grt_estimate_$corner.spef
+}
+foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "flow: before hold repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
 global_route -start_incremental
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 check_placement
 
 global_connect
