@@ -24,11 +24,14 @@ read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
 
 # Extract the routed parasitics for both corners
+# Extraction rewrites every wire of the database it reads and drops the router's patches, which broke
+# minimum area, DRC and the GDS in run 06. It therefore runs in a session of its own on a written database.
 # The kit has one set of extraction rules, so both corners read the same values.
-proc extract {block name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(FLOW_DIR)/$name.spef
+proc extract {name} {
+    set ::env(EXTRACT_ODB) $::env(FLOW_DIR)/$name.odb
+    set ::env(EXTRACT_SPEF) $::env(FLOW_DIR)/$name.spef
+    exec openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) flow/extract.tcl \
+        > $::env(FLOW_DIR)/logs/${name}_extract.log 2>@1
     read_spef -corner ss $::env(FLOW_DIR)/$name.spef
     read_spef -corner ff $::env(FLOW_DIR)/$name.spef
 }
@@ -47,7 +50,7 @@ proc report_slack {label} {
     }
     return $misses
 }
-extract $block 5_2_route
+extract 5_2_route
 set misses [report_slack "after routing"]
 
 # Repair what routing left, then route the changed nets again
@@ -107,8 +110,11 @@ if {$misses && $::env(ECO_REPAIR)} {
     global_connect
     detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
         -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-    extract $block 5_3_eco
+    write_db $::env(FLOW_DIR)/5_3_eco.odb
+    extract 5_3_eco
     report_slack "after the ECO"
+} else {
+    write_db $::env(FLOW_DIR)/5_3_eco.odb
 }
 
 # Report timing on the routed parasitics
@@ -116,5 +122,3 @@ set timing $reports/5_3_eco_timing.txt
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $timing
 report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-
-write_db $::env(FLOW_DIR)/5_3_eco.odb

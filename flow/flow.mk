@@ -106,7 +106,7 @@ $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_3_repair.odb FORCE $(LIB_TARGETS)
 $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/rules.tcl $<,$(ROUTE_VARS))
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE $(LIB_TARGETS)
-	$(call stamp,flow/eco.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS) ECO_HOLD_MARGIN_PS ECO_REPAIR $(ROUTE_VARS))
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS) ECO_HOLD_MARGIN_PS ECO_REPAIR $(ROUTE_VARS))
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,flow/final.tcl flow/stream.py $<,$(FINAL_VARS))
 
