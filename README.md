@@ -13,25 +13,28 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Layout after detailed routing, run 05](runs/layout_routed.png)
+![Layout of run 06, M2 to M7](runs/layout_run06.png)
 
-**Status: not signed off.** Run 05 (runs/05_full_pass.rst) took the block
-from the macro stage through placement, clock trees, scan, repair, global
-and detailed routing. Detailed routing converged to 5 markers (M4 spacing at
-the top pin of five lower macros in stacked pairs) with no antenna
-violation. The ECO stage has not run to its end: its first round moved
-routed cells when legalising and was stopped; it now locks unchanged cells,
-which is not yet tried. The routed database from before the ECO was
-finished (fill, GDS) and judged by one whole `signoff run` (`build/r3p`). Of its checks, slack and
-electrical fail (below); gatesim, LVS, DRC, power, equivalence, crossings,
-placement, grid, coverage and mutants pass. The run had not ended when this
-submission was made: routing, IR drop, the timing audit (sdc, constrained,
-exceptions, clocks), rtl, macros, goals and record have no result here, and
-there is no verdict.
-Every miss stands in signoff/pending. RTL freeze is declared at this run:
-the RTL, the macro row and the outline (332.64 x 166.32 um) stay as they
-are; the floorplan still needs a gap between stacked macros, which moves no
-macro column and changes no outline.
+**Status: not signed off.** Run 06 (runs/06_global_route_repair.rst) rebuilt
+the block from synthesis with a gap between stacked macros and timing repair
+at global routing. Detailed routing ended with 0 markers and 0 antenna
+violations. On the flow's extraction after routing, SS setup is -14.0 ps and
+hold -18.6 ps at SS and -3.1 ps at FF; the ECO stage's repair round was
+switched off for this run. A whole `signoff run` was started on the
+streamed layout; see the run record for what it had judged when this
+submission was made and signoff/pending for every miss.
+
+The ECO stage of run 06 extracted parasitics in the same session that wrote
+its database, and extraction rewrote every wire and dropped the router's
+patches. The sign-off run therefore found LVS, DRC and routing faults that
+the router had not left (see signoff/pending). Extraction now runs in a
+session of its own (`flow/extract.tcl`); the mended stage has been run, but
+its database has not been judged by a whole sign-off run.
+
+RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
+and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
+0.54 um gap between stacked macros, which moves no column and changes no
+outline. No RTL has changed since.
 
 ## Targets
 
@@ -40,26 +43,29 @@ macro column and changes no outline.
 | hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed before the ECO stage: func SS setup -170.3 ps (463 endpoints); hold -85.2 ps at SS, -91.1 ps at FF (648 endpoints at FF), both modes; slew over 0.32 ns on 170 pins at SS. The flow's own extraction gave the same worst slacks | run 05, whole `signoff run` (before the ECO stage) |
-| SLVT share | at most 32% of cells | 7.0% (7,857 of 112,902 cells, `check_vt.py` on the final database) | run 05 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed: SS setup -14.0 ps (TNS -66.3 ps); hold -18.6 ps at SS, -3.1 ps at FF (flow extraction after detailed routing; the ECO repair round was off) | run 06 |
+| SLVT share | at most 32% of cells | 7.0% (7,864 of 113,115 cells, `check_vt.py` on the final database) | run 06 |
 | static IR drop | at most 2% per rail | not measured: the whole run's IR check had not ended | run 05, `signoff run` |
-| clock trunk wire below M5 | zero | missed: 7,713 segments, 3,180.3 um on M2 and M3 (`check_rules.py` on the final database) | run 05 |
-| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 05 |
-| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 05 |
-| global route with no overflow before detailed routing | zero | missed: 411 (M5 200, M6 202) | run 05 |
-| detailed routing clean | zero markers | missed: 5 (M4 spacing at stacked macros) | run 05 |
+| clock trunk wire below M5 | zero | missed: 7,045 segments, 2,894.4 um on M2 and M3 (`check_rules.py` on the final database) | run 06 |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 06 |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 06 |
+| global route with no overflow before detailed routing | zero | missed: 184 (M4 13, M5 40, M6 131) | run 06 |
+| detailed routing clean | zero markers | 0 markers, 0 antenna violations (the router's own check) | run 06 |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 112,902 after clock trees and repair | runs/01, runs/02, run 05 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 06, whole `signoff run` (pass); counts from `signoff --only mutants` on the same bench |
+| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 113,249 after clock trees and repair at global routing | runs/01, runs/02, run 06 |
 
-Five mutants survive the bench in the whole sign-off run of run 05 (the
-check passes at 27 of 30 and 18 of 20, but each survivor still needs a
-better test): the test enable of a clock gate inverted
-(`rtl/mtt_clock_gate.sv` line 10), bit 4 of the walker's beat count stuck at
-0 (`rtl/mtt_walker.sv` line 318), a reset constant bit in the arbiter's hole
-pointer inverted (`rtl/mtt_arbiter.sv` line 344), a replay entry's load
-condition stuck at 1 (`rtl/mtt_replay.sv` line 371), and the arbiter's sweep
-request stuck at 1 (`rtl/mtt_arbiter.sv` line 312).
+One mutant survives the bench in the whole sign-off run of run 06: bit 4 of
+the reset constant of the arbiter's hole register inverted
+(`rtl/mtt_arbiter.sv` line 344). No test can catch it, by this reading of
+the RTL: the register is read only through `sweeping || hole[0]`, the same
+reset sets `sweeping` for 517 cycles, and nothing enters the register while
+`sweeping` is high, so the stray bit has shifted out long before `sweeping`
+falls. This is an argument from the RTL, not a proof. The four other
+survivors of run 05 are caught by new checks in the bench (status copies
+never fresher than the crossing allows, beats with ids of no read, a
+replayed list ahead of port requests, and the hit latency at every arrival
+phase).
 
 The cell count is about twice the estimate at the smallest accepted
 `NUM_WALKS`. The difference is storage that the estimate did not count (see
@@ -121,7 +127,8 @@ with a routing job of twelve threads beside it: about 12 for the sign-off
 function checks with mutants and coverage, 5 for synthesis and floorplan, 40
 for timing-driven global placement and 6 for the early sign-off run and the
 floorplan checks. That is inside the 180-minute limit but above the
-20-minute aim, because global placement of about 98,000 cells dominates.
+20-minute aim, because global placement of about 98,000 cells dominates. Global placement has since moved to eight threads and took 1,905 s in run 06;
+CI has not been timed again.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
