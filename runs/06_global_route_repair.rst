@@ -161,7 +161,7 @@ Whole sign-off run
 
 ``signoff run signoff/chital_mtt.toml -D flow=build/r4/flow -j 8 --record``
 was started alone at 17:53 on the final database and GDS. Results as
-printed, SIGNOFF_TIME:
+printed 91 minutes in, when this record was written:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,10 @@ printed, SIGNOFF_TIME:
        V1.M2.EN.2 30,806, V1.S.3 17, and the same ``gds/wires`` misses
    * - antenna, rebuilt, frozen
      - N/A (the kit has no antenna rules; no view listed; nothing frozen)
-SIGNOFF_ROWS
+   * - routing, ir, clocks, sdc, constrained, exceptions, slack, electrical, rtl, macros, goals, record
+     - no result: the run had not ended (the timing audit of mode func at SS
+       and the routing check's tile 17 were still running), so there is no
+       verdict and runs/signoff.csv has no row of this run
 
 The LVS and DRC faults were not in run 05, whose routing had the same
 router. The routing check's tile logs showed 10,000 Min Area markers on
