@@ -45,7 +45,7 @@ outline. No RTL has changed since.
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
 | setup and hold in every mode, SS with OCV and FF, routed | met | missed: SS setup -14.0 ps (TNS -66.3 ps); hold -18.6 ps at SS, -3.1 ps at FF (flow extraction after detailed routing; the ECO repair round was off) | run 06 |
 | SLVT share | at most 32% of cells | 7.0% (7,864 of 113,115 cells, `check_vt.py` on the final database) | run 06 |
-| static IR drop | at most 2% per rail | not measured: the whole run's IR check had not ended | run 05, `signoff run` |
+| static IR drop | at most 2% per rail | not measured: the whole run's IR check had not ended | run 06, `signoff run` |
 | clock trunk wire below M5 | zero | missed: 7,045 segments, 2,894.4 um on M2 and M3 (`check_rules.py` on the final database) | run 06 |
 | block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 06 |
 | one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 06 |
