@@ -1,5 +1,5 @@
 # Chital-MTT finish
-read_db $::env(FLOW_DIR)/5_3_eco.odb
+read_db $::env(FLOW_DIR)/5_4_reroute.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 

@@ -15,10 +15,11 @@ export SDC_FUNC := constraints/chital_mtt_func.sdc
 export SDC_FUNC_SCAN := constraints/chital_mtt_func_scan.sdc
 export SDC_SCAN := constraints/chital_mtt_scan_shift.sdc
 export TOOL_THREADS := $(if $(filter-out 1 2 3 4,$(THREADS)),4,$(THREADS))
-# Global placement and the stages from the clock tree on run with eight threads, and detailed routing with
-# fourteen, pinned so that their results repeat
+# Global placement and the stages from the clock tree on run with eight threads, detailed routing with
+# fourteen and the ECO stages with six, pinned so that their results repeat
 export LATE_THREADS := 8
 export ROUTE_THREADS := 14
+export ECO_THREADS := 6
 
 export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -no_splash -exit -threads $(TOOL_THREADS)
@@ -33,7 +34,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 scan: $(FLOW_DIR)/4_2_scan.odb
 repair: $(FLOW_DIR)/4_3_repair.odb
-route: $(FLOW_DIR)/5_3_eco.odb
+route: $(FLOW_DIR)/5_4_reroute.odb
 final: $(FLOW_DIR)/final.odb
 
 # Record the content of a stage's inputs; the stamp changes only when that content does
@@ -77,6 +78,7 @@ PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETU
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_MACRO_TOLERANCE_PS CTS_MACRO_BRANCHES CTS_MACRO_BRANCH_BUFFER
 REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS
 GRT_VARS := GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS
+ECO_VARS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR
 ROUTE_VARS := ROUTE_END_ITERATION
 FINAL_VARS := FILL_CELLS GDS_FILES KLAYOUT_TECH
 
@@ -106,8 +108,10 @@ $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/4_3_repair.odb FORCE $(LIB_TARGETS)
 $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/rules.tcl $<,$(ROUTE_VARS))
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE $(LIB_TARGETS)
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS) ECO_HOLD_MARGIN_PS ECO_REPAIR $(ROUTE_VARS))
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call stamp,flow/eco.tcl flow/eco_setup.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(ECO_VARS))
+$(FLOW_DIR)/5_4_reroute.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE $(LIB_TARGETS)
+	$(call stamp,flow/reroute.tcl flow/eco_setup.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(ROUTE_VARS))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_4_reroute.odb FORCE
 	$(call stamp,flow/final.tcl flow/stream.py $<,$(FINAL_VARS))
 
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.stamp
@@ -123,6 +127,7 @@ $(FLOW_DIR)/4_3_repair.odb: $(FLOW_DIR)/4_3_repair.stamp
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.stamp
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.stamp
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+$(FLOW_DIR)/5_4_reroute.odb: $(FLOW_DIR)/5_4_reroute.stamp
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v: $(FLOW_DIR)/6_final.odb
 
 # Finish, then stream the GDS with the kit's layer map
@@ -138,7 +143,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 
 stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
 stage_number = $(firstword $(subst _, ,$(@F)))
-OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(if $(filter 3_1_global.odb,$(@F)),$(LATE_THREADS),$(TOOL_THREADS)),$(if $(filter 5_2_route.odb 5_3_eco.odb,$(@F)),$(ROUTE_THREADS),$(LATE_THREADS)))
+OPENROAD_STAGE = openroad -no_init -no_splash -exit -threads $(if $(filter 1 2 3,$(stage_number)),$(if $(filter 3_1_global.odb,$(@F)),$(LATE_THREADS),$(TOOL_THREADS)),$(if $(filter 5_2_route.odb,$(@F)),$(ROUTE_THREADS),$(if $(filter 5_3_eco.odb 5_4_reroute.odb,$(@F)),$(ECO_THREADS),$(LATE_THREADS))))
 
 $(FLOW_DIR)/%.odb:
 	@echo "flow: $*"

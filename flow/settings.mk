@@ -69,10 +69,12 @@ export CTS_MACRO_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 # Repair after the tree
 # The SRAM inputs need about 50 ps of hold at both corners, so hold is repaired with a margin.
 export HOLD_MARGIN_PS = 10
+
+# ECO on the routed database
+# Rerouted nets shift slack by a few picoseconds, so the round repairs setup and hold with a small margin.
+export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
-# The ECO round with locked legalisation has not yet run to its end, and run 06 left it out to finish a whole
-# sign-off run in the time it had
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1
 
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
