@@ -33,6 +33,12 @@ read_slang -D SYNTHESIS --top $top -G NUM_WALKS=$::env(NUM_WALKS) \
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to word registers
+# Port widening merged array words into wider ones and renamed their registers, so that the final netlist's
+# registers no longer matched the RTL's by name (run 06). The arrays are mapped here with widening off.
+yosys proc
+memory -nowiden
+
 # Elaborate and flatten
 synth -top $top -flatten -noabc -run :fine
 opt -purge
