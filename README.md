@@ -15,21 +15,21 @@ by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Layout of run 06, M2 to M7](runs/layout_run06.png)
 
-**Status: not signed off.** Run 06 (runs/06_global_route_repair.rst) rebuilt
-the block from synthesis with a gap between stacked macros and timing repair
-at global routing. Detailed routing ended with 0 markers and 0 antenna
-violations. On the flow's extraction after routing, SS setup is -14.0 ps and
-hold -18.6 ps at SS and -3.1 ps at FF; the ECO stage's repair round was
-switched off for this run. A whole `signoff run` was started on the
-streamed layout; see the run record for what it had judged when this
-submission was made and signoff/pending for every miss.
+**Status: not signed off.** Run 07 (runs/07_whole_signoff.rst) is the first
+whole `signoff run` to reach its verdict, on the routed and streamed layout
+of run 06: `SIGNOFF FAIL`, with 20 checks passed. It fails on the RTL
+comparison (register names lost in synthesis), static IR drop (8.80% on VDD),
+clock slew at TT (68 pins over 60 ps), and on three pending rows left from
+run 06 that nothing fails under any longer (lvs, drc, routing). Slack (SS
+setup -14.0 ps, hold -18.6 ps) and slew (94 pins) are open in
+signoff/pending, because the ECO repair round was off for that database.
+Every miss is listed in signoff/pending.
 
-The ECO stage of run 06 extracted parasitics in the same session that wrote
-its database, and extraction rewrote every wire and dropped the router's
-patches. The sign-off run therefore found LVS, DRC and routing faults that
-the router had not left (see signoff/pending). Extraction now runs in a
-session of its own (`flow/extract.tcl`); the mended stage has been run, but
-its database has not been judged by a whole sign-off run.
+Since run 07 the flow has two changes that no whole run has judged yet.
+Synthesis maps register arrays without port widening, so that registers keep
+the RTL's names, and the ECO stage is split into a repair round
+(`5_3_eco`) and the routing of the changed nets (`5_4_reroute`), with the
+repair round on.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -43,19 +43,19 @@ outline. No RTL has changed since.
 | hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed: SS setup -14.0 ps (TNS -66.3 ps); hold -18.6 ps at SS, -3.1 ps at FF (flow extraction after detailed routing; the ECO repair round was off) | run 06 |
-| SLVT share | at most 32% of cells | 7.0% (7,864 of 113,115 cells, `check_vt.py` on the final database) | run 06 |
-| static IR drop | at most 2% per rail | not measured: the whole run's IR check had not ended | run 06, `signoff run` |
-| clock trunk wire below M5 | zero | missed: 7,045 segments, 2,894.4 um on M2 and M3 (`check_rules.py` on the final database) | run 06 |
-| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 06 |
-| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 06 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -14.0 ps (8 endpoints); hold -18.6 ps at SS, -9.1 ps at TT, -3.1 ps at FF in both modes; the ECO repair round was off | run 07, whole `signoff run` |
+| SLVT share | at most 32% of cells | 7.0% (7,864 of 113,115 cells, `check_vt.py` on the final database) | run 07 |
+| static IR drop | at most 2% per rail | missed: 8.80% on VDD, 5.22% on VSS, worst in the macro row | run 07, whole `signoff run` |
+| clock trunk wire below M5 | zero | missed: 6,882 segments, 2,891.3 um on M2 to M4 (`check_rules.py` on the final database) | run 07 |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 07 |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 07 |
 | global route with no overflow before detailed routing | zero | missed: 184 (M4 13, M5 40, M6 131) | run 06 |
-| detailed routing clean | zero markers | 0 markers, 0 antenna violations (the router's own check) | run 06 |
+| detailed routing clean | zero markers | 0 markers, 0 antenna violations (the router's own check); the sign-off routing, DRC and LVS checks find nothing that fails | run 06, run 07 |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 06, whole `signoff run` (pass); counts from `signoff --only mutants` on the same bench |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 07, whole `signoff run` (pass); counts from `signoff --only mutants` on the same bench |
 | cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 113,249 after clock trees and repair at global routing | runs/01, runs/02, run 06 |
 
-One mutant survives the bench in the whole sign-off run of run 06: bit 4 of
+One mutant survives the bench in the whole sign-off runs of runs 06 and 07: bit 4 of
 the reset constant of the arbiter's hole register inverted
 (`rtl/mtt_arbiter.sv` line 344). No test can catch it, by this reading of
 the RTL: the register is read only through `sweeping || hole[0]`, the same
