@@ -854,14 +854,23 @@ M1, M2  rails along the rows                          0.018       0.54        ce
 M5      core straps, VDD and VSS 0.072 apart          0.12        5.4         M2 and M6
 M5      macro straps over every macro, 0.5 um halo    0.12        2.16        macro M4 supply stripes and M6
 M6      straps, 0.096 apart                           0.288       10.8        M5 and M7
-M7      straps one track wide on free tracks          0.032       10.752      M6 and M8
-M8, M9  mesh, 1.6 apart                               1.6         21.6        supply pins on M9
+M7      straps one track wide on free tracks          0.032       0.768       M6 and M8
+M8, M9  mesh, 1.6 apart                               1.6         10.8        supply pins on M9
 ======  ============================================  ==========  ==========  =================================
 
 The M5 macro straps connect narrow macros, whose M4 stripes would miss the
-M9 mesh. Static IR drop is limited to 2% per rail, 12.6 mV at 0.63 V, as the
-block's own share. For the analysis each SRAM is taken at 2.0 mW, 38 mW in
-all (estimate).
+M9 mesh. Static IR drop is limited to 2% per rail, 14 mV of the 0.7 V
+typical supply at which the analysis runs, as the block's own share. For the
+analysis each SRAM is taken at 2.0 mW, 38 mW in all (estimate).
+
+The current reaches M6 from M8 only through the M7 straps, which are one
+track wide. With M7 straps every 10.752 um and the mesh at 21.6 um, the
+macro row dropped 61.6 mV on VDD in the sign-off run of run 07. M7 carries
+under 3% of the signal demand, so its straps now stand three groups of four
+tracks apart, and the mesh is twice as dense. On run 09's placement,
+OpenROAD's analyze_power_grid (M9 straps as sources, each SRAM at 2.0 mW)
+read a worst drop of 10.1 mV on VDD and 7.4 mV on VSS with this grid,
+against 65.6 mV and 38.4 mV with the old one.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~

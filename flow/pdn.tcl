@@ -24,7 +24,7 @@ set first_track [ord::dbu_to_microns [lindex $m7_tracks 0]]
 set m7_start [expr {$first_track + (ceil(($core_left - $first_track) / $group) + 1) * $group + $m7_pitch}]
 set m7_offset [expr {$m7_start - $core_left}]
 set m7_spacing [expr {2 * $m7_pitch - $m7_width}]
-set m7_strap_pitch [expr {round($::env(M8_STRAP_PITCH) / 2 / $group) * $group}]
+set m7_strap_pitch [expr {max(1, round($::env(M7_STRAP_PITCH) / $group)) * $group}]
 
 # Build the standard-cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}

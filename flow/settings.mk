@@ -40,10 +40,14 @@ export MACRO_ROW_HALO_Y = 1.08
 export MACRO_STACK_GAP = 0.54
 
 # Power grid
+# At an M7 pitch of 10.75 um and an M8 and M9 pitch of 21.6 um the macro row dropped 61.6 mV (run 07). The
+# M6 to M8 path through the thin M7 straps was the limit, and M7 carries under 3% of the signal demand, so
+# M7 straps stand three groups of four tracks apart and the top mesh twice as dense.
 export M5_STRAP_PITCH = 5.4
 export M6_STRAP_PITCH = 10.8
-export M8_STRAP_PITCH = 21.6
-export M9_STRAP_PITCH = 21.6
+export M7_STRAP_PITCH = 0.768
+export M8_STRAP_PITCH = 10.8
+export M9_STRAP_PITCH = 10.8
 
 # Placement
 # Repair may size scan flops, so only the fractional-drive cells and DFFHQx4 stay barred.
