@@ -181,5 +181,9 @@ What was not done
 
 The ECO repair round was off, so the routed misses of run 06 stand. The
 changed ECO stage has repaired the same routed database in ``build/r5``,
-but no sign-off check has judged that result. The hand-off views were not
-written again for this database.
+but no sign-off check has judged that result.
+
+The hand-off views were written again from this database (``make views``
+in ``build/r4b/views``): GDS, abstract LEF, netlists, SPEF, SDC files, the
+pin order, the rules report and Liberty at SS, TT and FF, one session a
+corner.
