@@ -12,9 +12,33 @@ foreach net [$block getNets] {
     }
 }
 puts "flow: $open nets without wires"
-if {$open} {
-    detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -output_drc $reports/5_4_reroute_drc.rpt -verbose 1
+# A pin of an untouched net can lose its access point in an ECO route (DRT-1231, run 08 at
+# u_park.link[467][2]/D). The router names the pin only in its log, so the log is kept, that pin's net loses
+# its wires, and the route starts again.
+set attempt 0
+while {$open} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -output_drc $reports/5_4_reroute_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempt] > 3} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no connected pin $pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "flow: $pin has no access point, so its net [$net getName] is routed again"
+    }
 }
 write_db $::env(FLOW_DIR)/5_4_reroute.odb
 

@@ -25,11 +25,14 @@ setup -14.0 ps, hold -18.6 ps) and slew (94 pins) are open in
 signoff/pending, because the ECO repair round was off for that database.
 Every miss is listed in signoff/pending.
 
-Since run 07 the flow has two changes that no whole run has judged yet.
+Since run 07 the flow has three changes that no whole run has judged yet.
 Synthesis maps register arrays without port widening, so that registers keep
-the RTL's names, and the ECO stage is split into a repair round
-(`5_3_eco`) and the routing of the changed nets (`5_4_reroute`), with the
-repair round on.
+the RTL's names (run 09: the rtl check's unpaired RTL registers fell from
+5,880 to 71, and every output matches). The M7 straps stand 0.768 um apart
+and the M8 and M9 mesh 10.8 um, after an IR probe on run 09's placement read
+10.1 mV on VDD with this grid against 65.6 mV before. The ECO stage is split
+into a repair round (`5_3_eco`) and the routing of the changed nets
+(`5_4_reroute`), with the repair round on.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -127,8 +130,10 @@ with a routing job of twelve threads beside it: about 12 for the sign-off
 function checks with mutants and coverage, 5 for synthesis and floorplan, 40
 for timing-driven global placement and 6 for the early sign-off run and the
 floorplan checks. That is inside the 180-minute limit but above the
-20-minute aim, because global placement of about 98,000 cells dominates. Global placement has since moved to eight threads and took 1,905 s in run 06;
-CI has not been timed again.
+20-minute aim, because global placement of about 98,000 cells dominates. Global placement has since moved to eight threads and took 1,782 s in run 09;
+CI has not been timed again. The CI stages of the flow (synthesis, floorplan,
+grid, global placement, `signoff --early` and the floorplan checks) passed on
+run 10's database with the current flow.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
