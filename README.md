@@ -32,7 +32,9 @@ the RTL's names (run 09: the rtl check's unpaired RTL registers fell from
 and the M8 and M9 mesh 10.8 um, after an IR probe on run 09's placement read
 10.1 mV on VDD with this grid against 65.6 mV before. The ECO stage is split
 into a repair round (`5_3_eco`) and the routing of the changed nets
-(`5_4_reroute`), with the repair round on.
+(`5_4_reroute`), with the repair round on. On run 06's routing (run 08) the
+repair changed 54 cells, but the routing of the changes met DRT-1231 twice
+and had not converged when it was stopped.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
