@@ -127,15 +127,12 @@ Verilator and a four-state reset simulation in Icarus on the final netlist
 flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 
 CI runs `.ci/run`, which installs `rumur` and calls `make test`. A run of it
-from a clean clone with an empty `HOME` took 65 minutes on this machine,
-with a routing job of twelve threads beside it: about 12 for the sign-off
-function checks with mutants and coverage, 5 for synthesis and floorplan, 40
-for timing-driven global placement and 6 for the early sign-off run and the
-floorplan checks. That is inside the 180-minute limit but above the
-20-minute aim, because global placement of about 98,000 cells dominates. Global placement has since moved to eight threads and took 1,782 s in run 09;
-CI has not been timed again. The CI stages of the flow (synthesis, floorplan,
-grid, global placement, `signoff --early` and the floorplan checks) passed on
-run 10's database with the current flow.
+from a clean clone of commit `e72f1bc` with an empty `HOME` took 2,474 s
+(41 minutes) on this machine, with a detailed-routing job of fourteen
+threads beside it; global placement took 1,572 s of that, and the sign-off
+function checks with mutants and coverage about 8 minutes. That is inside
+the 180-minute limit but above the 20-minute aim, because global placement
+of about 97,000 cells dominates.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
