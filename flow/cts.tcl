@@ -45,11 +45,94 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $macro_clocks] macro clock pins held off the tree"
 
+# Record the clock pins on the ports' nets
+set port_sinks {}
+foreach port {clk pclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        lappend port_sinks [list $iterm $port]
+    }
+}
+
 # Build both trees
 # SLVT buffers keep the insertion delay, and with it the derated part of the clock paths, short.
+# With -distance_between_buffers 60 the tree builder still left branches of 143 and 160 um (trial on run
+# 11's placement), so slow sinks are mended after the tree instead.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -apply_ndr none -dont_use_dummy_load
+
+# Join clock pins that the tree builder left open to the nearest leaf of their clock
+# On run 11's placement the tree builder dropped the clock pin of one clock gate (_160310_/CLK) without a
+# message.
+proc net_root {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [[$driver getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [[$driver getInst] findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set open_pins {}
+foreach entry $port_sinks {
+    if {[[lindex $entry 0] getNet] eq "NULL" && ![[[[lindex $entry 0] getInst] getMaster] isBlock]} {
+        lappend open_pins $entry
+    }
+}
+if {[llength $open_pins]} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set drives_registers 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set drives_registers 1
+                break
+            }
+        }
+        if {$drives_registers} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $output [net_root $output] $x $y]
+        }
+    }
+    foreach entry $open_pins {
+        lassign $entry iterm port
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf net root leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$root eq $port && ($best eq "" || $distance < $best_distance)} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        $iterm connect $best
+        puts [format "flow: %s/%s was left open by the tree builder and joins %s, %.1f um away" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+}
 
 # Trace the clock nets from the ports
 # Each entry is a net, whether it feeds buffers or gates (a trunk), and whether a clock gate lies above it.
@@ -191,6 +274,90 @@ while {$chain > 0 && [macro_mean $macro_clocks] > $target + $::env(CTS_MACRO_TOL
 }
 puts [format "flow: macros at %.1f ps after %d delay buffers, %.1f ps ahead of the registers" \
     [expr {[macro_mean $macro_clocks] * 1e12}] $chain [expr {($register_mean - [macro_mean $macro_clocks]) * 1e12}]]
+
+# Split clock nets whose sinks see slow edges
+# The tree builder left leaf nets of up to 24 sinks over 50 to 160 um, and routed leaf wires on M2 and M3 are
+# slower than the placement estimate (run 10: 47 sink pins over 60 ps at TT after the tree, 108 once routed).
+# Each net whose worst sink slew at SS exceeds CTS_LEAF_SLEW_PS hands its sinks, halved along the longer
+# side, to two new buffers at the halves' centres. A lone sink at the end of a long branch gets a buffer
+# beside it.
+proc sink_slews {net} {
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(BUF|INV)} [$master getName]]} {
+            continue
+        }
+        set slew [sta::get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew eq ""} {
+            continue
+        }
+        set worst [expr {max($worst, $slew)}]
+        lappend sinks $iterm
+    }
+    return [list $worst $sinks]
+}
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set splits {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        lassign [sink_slews $net] worst sinks
+        if {$worst > $::env(CTS_LEAF_SLEW_PS) && [llength $sinks]} {
+            lappend splits [list $net $sinks]
+        }
+    }
+    if {![llength $splits]} {
+        break
+    }
+    foreach entry $splits {
+        lassign $entry net sinks
+        set points {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+        set box [$net getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set groups [list $points]
+        if {[llength $points] > 1} {
+            set half [expr {[llength $points] / 2}]
+            set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+        }
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach point $group {
+                incr x [lindex $point 1]
+                incr y [lindex $point 2]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            set buffer [add_buffer $block $::env(CTS_SPLIT_BUFFER) "clkbuf_split_$split" $x $y $net]
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect [[$buffer findITerm Y] getNet]
+            }
+            incr split
+        }
+    }
+    puts "flow: round $round split [llength $splits] clock nets"
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+        set worst [expr {max($worst, [lindex [sink_slews $net] 0])}]
+    }
+}
+puts [format "flow: %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate" $split $worst]
 
 # Give the trunks their rule
 # Nets above the leaf buffers route on M5 and M6 at twice the spacing. The width stays at the minimum: the

@@ -62,9 +62,14 @@ export GATE_AND = AND2x2_ASAP7_75t_SL
 # Clock trees
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
-export CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_SL
+# Leaf nets of 20 sinks over up to 130 um, and BUFx4 on two SRAM clock pins, broke the 60 ps clock slew
+# limit at TT (run 10), hence the smaller clusters and the BUFx8 macro leaves.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 24
+export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
+# Routed leaf nets ran up to 2.5 times the placement estimate's slew, hence a limit well under 60 ps.
+export CTS_LEAF_SLEW_PS = 40
+export CTS_SPLIT_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_MACRO_LEAD_PS = 30
 export CTS_MACRO_TOLERANCE_PS = 10
 export CTS_MACRO_BRANCHES = 4
@@ -82,9 +87,12 @@ export ECO_REPAIR = 1
 
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
-export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1
-# Each round of congestion iterations took about a minute at this size; the rest is left to detailed routing.
-export GRT_ITERATIONS = 3
+# M5 and M6 keep their whole capacity: they were 15% and 32% used in run 10, whose overflow of 383 lay
+# on them, in single GCells along the macro row's upper edge.
+export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.0 M6 0.0 M7 0.1
+# Each round of congestion iterations took about a minute at this size. Run 10 stopped after 3 rounds
+# with its overflow left to detailed routing.
+export GRT_ITERATIONS = 15
 export GRT_SETUP_MARGIN_PS = 20
 export GRT_HOLD_MARGIN_PS = 15
 # Detailed routing stops after twelve passes; what it leaves is reported and taken up by the ECO stage.

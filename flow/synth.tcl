@@ -35,12 +35,16 @@ hierarchy -check -top $top
 
 # Map register arrays to word registers
 # Port widening merged array words into wider ones and renamed their registers, so that the final netlist's
-# registers no longer matched the RTL's by name (run 06). The arrays are mapped here with widening off.
+# registers no longer matched the RTL's by name (run 06). The arrays are mapped here with widening off, and
+# the words are split into bits at once: a word that keeps only one bit would otherwise lend its register the
+# word's name (u_walker.slot_access_q[0] for slot_access_q[0][0], run 09).
 yosys proc
 memory -nowiden
+splitnets
 
 # Elaborate and flatten
-synth -top $top -flatten -noabc -run :fine
+# FSM recoding is off, so that state registers keep the RTL's bits (u_walker.req_op_q became one-hot, run 09).
+synth -top $top -flatten -noabc -nofsm -run :fine
 opt -purge
 
 # Map arithmetic to fast adders
