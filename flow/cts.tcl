@@ -278,9 +278,13 @@ puts [format "flow: macros at %.1f ps after %d delay buffers, %.1f ps ahead of t
 # Split clock nets whose sinks see slow edges
 # The tree builder left leaf nets of up to 24 sinks over 50 to 160 um, and routed leaf wires on M2 and M3 are
 # slower than the placement estimate (run 10: 47 sink pins over 60 ps at TT after the tree, 108 once routed).
-# Each net whose worst sink slew at SS exceeds CTS_LEAF_SLEW_PS hands its sinks, halved along the longer
-# side, to two new buffers at the halves' centres. A lone sink at the end of a long branch gets a buffer
-# beside it.
+# Each net whose worst sink slew at SS exceeds CTS_LEAF_SLEW_PS keeps the half of its sinks on one side of
+# its longer axis, and hands the other half to a copy of its driver at their centre. A lone sink at the end
+# of a long branch gets such a copy beside it. With new buffers one level below the leaves instead, a trial
+# with 48 of them on run 11's placement ended global route 33 ps worse in setup at SS and 56 ps worse in
+# hold at FF than one with 38. The estimate here takes clock wires at M2's resistance, 2.4 times M5's, as leaf wires route
+# low; the tree's own estimate at M5 came out under 40 ps on nets that the global route put at 95 to 230 ps
+# (run 11).
 proc sink_slews {net} {
     set sinks {}
     set worst 0.0
@@ -299,6 +303,7 @@ proc sink_slews {net} {
     }
     return [list $worst $sinks]
 }
+set_wire_rc -clock -layer M2
 set split 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
@@ -330,6 +335,20 @@ for {set round 0} {$round < 3} {incr round} {
             set half [expr {[llength $points] / 2}]
             set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
         }
+
+        # Clone a buffer driver onto its own input net, so that the moved sinks keep their level of the
+        # tree; the first half stays with the driver. Below a gate or a port, new buffers go in instead.
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set feed $net
+        if {[string match BUF* $master] && [$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+            set feed [[$driver findITerm A] getNet]
+            if {[llength $groups] > 1} {
+                set groups [lrange $groups 1 end]
+            }
+        } else {
+            set master $::env(CTS_SPLIT_BUFFER)
+        }
         foreach group $groups {
             set x 0
             set y 0
@@ -339,7 +358,7 @@ for {set round 0} {$round < 3} {incr round} {
             }
             set x [expr {$x / [llength $group]}]
             set y [expr {$y / [llength $group]}]
-            set buffer [add_buffer $block $::env(CTS_SPLIT_BUFFER) "clkbuf_split_$split" $x $y $net]
+            set buffer [add_buffer $block $master "clkbuf_split_$split" $x $y $feed]
             foreach point $group {
                 set iterm [lindex $point 0]
                 $iterm disconnect
@@ -357,7 +376,8 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, [lindex [sink_slews $net] 0])}]
     }
 }
-puts [format "flow: %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate" $split $worst]
+puts [format "flow: %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate with M2 wires" $split $worst]
+set_wire_rc -clock -layer M5
 
 # Give the trunks their rule
 # Nets above the leaf buffers route on M5 and M6 at twice the spacing. The width stays at the minimum: the

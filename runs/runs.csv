@@ -8,4 +8,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 07,2026-12-21,703d011,whole sign-off run on run 06 routing,8,113249,18983,332.64x166.32,60.7,-14.0,-0.07,-18.6,184,0,first whole signoff run to its verdict (SIGNOFF FAIL): rtl; ir 8.80%; clock slew at TT; stale pending rows for lvs drc routing
 08,2026-12-21,be22322,ECO on run 06 routing (stopped),8,,,332.64x166.32,,,,,,,repair round changed 54 cells and left 133 nets; rerouting met DRT-1231 twice and up to 1336 markers in pass 0; stopped for memory
 09,2026-12-21,afe9d9d,global route (new synthesis),8,,,332.64x166.32,,-2.6,-0.006,24.1,360,,register arrays mapped without port widening; rtl check on its synthesis netlist: outputs pass and 71 RTL registers unpaired; IR and clock slew probes
-10,2026-12-21,f0cb668,detailed route (ECO running),8,,,332.64x166.32,,-42.0,-0.40,5.2,383,0,M7 straps 0.768 um apart and M8/M9 mesh 10.8 um on run 09 synthesis; flow extraction after routing; FF hold -2.8 ps
+10,2026-12-22,f0cb668,whole signoff run after the ECO round,8,114850,19099,332.64x166.32,61.4,1.9,0.0,-0.3,383,0,M7 straps 0.768 um apart and M8/M9 mesh 10.8 um on run 09 synthesis; ECO round rerouted 104 nets to 0 markers; SIGNOFF FAIL only on the stale ir row (IR 1.43%); open rtl slack clocks electrical

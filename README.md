@@ -13,28 +13,25 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Layout of run 06, M2 to M7](runs/layout_run06.png)
+![Layout of run 10, the final database with its grid](runs/layout_run10.png)
 
-**Status: not signed off.** Run 07 (runs/07_whole_signoff.rst) is the first
-whole `signoff run` to reach its verdict, on the routed and streamed layout
-of run 06: `SIGNOFF FAIL`, with 20 checks passed. It fails on the RTL
-comparison (register names lost in synthesis), static IR drop (8.80% on VDD),
-clock slew at TT (68 pins over 60 ps), and on three pending rows left from
-run 06 that nothing fails under any longer (lvs, drc, routing). Slack (SS
-setup -14.0 ps, hold -18.6 ps) and slew (94 pins) are open in
-signoff/pending, because the ECO repair round was off for that database.
-Every miss is listed in signoff/pending.
+**Status: not signed off.** The latest whole `signoff run` judged the
+routed and streamed layout of run 10 (runs/10_denser_grid.rst), after the
+ECO round: `SIGNOFF FAIL`, with 23 checks passed. The one failure is the
+pending row of static IR drop: the drop now passes (1.43% on VDD), so
+nothing failed under the row, and the row is removed. Every other miss of
+that run is on the pending list: the RTL comparison (register names and bits
+from run 09's synthesis), hold at FF (-0.3 ps on one endpoint), clock slew
+at TT (100 pins over 60 ps) and pin slew (37 to 39 pins over 0.32 ns).
+Setup is met at every corner.
 
-Since run 07 the flow has three changes that no whole run has judged yet.
-Synthesis maps register arrays without port widening, so that registers keep
-the RTL's names (run 09: the rtl check's unpaired RTL registers fell from
-5,880 to 71, and every output matches). The M7 straps stand 0.768 um apart
-and the M8 and M9 mesh 10.8 um, after an IR probe on run 09's placement read
-10.1 mV on VDD with this grid against 65.6 mV before. The ECO stage is split
-into a repair round (`5_3_eco`) and the routing of the changed nets
-(`5_4_reroute`), with the repair round on. On run 06's routing (run 08) the
-repair changed 54 cells, but the routing of the changes met DRT-1231 twice
-and had not converged when it was stopped.
+Run 11 carries three flow changes that no routed run has judged yet. Synthesis
+splits array words into bits as soon as it maps them and keeps state
+encodings, for the RTL's register names. The clock trees use clusters of 12
+sinks within 24 um, BUFx8 SRAM leaves, and a step that hands half the sinks
+of every slow clock net to a copy of its driver. Global routing keeps the
+whole capacity of M5 and M6, and ends with no overflow on run 11's
+placement (run 10: 383).
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -48,19 +45,19 @@ outline. No RTL has changed since.
 | hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -14.0 ps (8 endpoints); hold -18.6 ps at SS, -9.1 ps at TT, -3.1 ps at FF in both modes; the ECO repair round was off | run 07, whole `signoff run` |
-| SLVT share | at most 32% of cells | 7.0% (7,864 of 113,115 cells, `check_vt.py` on the final database) | run 07 |
-| static IR drop | at most 2% per rail | missed: 8.80% on VDD, 5.22% on VSS, worst in the macro row | run 07, whole `signoff run` |
-| clock trunk wire below M5 | zero | missed: 6,882 segments, 2,891.3 um on M2 to M4 (`check_rules.py` on the final database) | run 07 |
-| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 07 |
-| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 07 |
-| global route with no overflow before detailed routing | zero | missed: 184 (M4 13, M5 40, M6 131) | run 06 |
-| detailed routing clean | zero markers | 0 markers, 0 antenna violations (the router's own check); the sign-off routing, DRC and LVS checks find nothing that fails | run 06, run 07 |
-| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 07, whole `signoff run` (pass); counts from `signoff --only mutants` on the same bench |
-| cells | about 50,000 (estimate) | 96,747 synthesised at `NUM_WALKS` = 8 (130,884 at 16); 113,249 after clock trees and repair at global routing | runs/01, runs/02, run 06 |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed by hold at FF: -0.3 ps on 1 endpoint in both modes; setup met (func SS +1.9 ps, TT +156.8 ps, FF +224.1 ps); hold SS +18.9 ps, TT +13.5 ps | run 10, whole `signoff run` |
+| SLVT share | at most 32% of cells | 6.7% (7,670 of 114,716 cells, `check_vt.py` on the final database) | run 10 |
+| static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.35 mV) on VSS, worst in the macro row | run 10, whole `signoff run` |
+| clock trunk wire below M5 | zero | missed: 7,330 segments, 3,203.5 um on M2 to M4 (`check_rules.py` on the final database) | run 10 |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 10 |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 10 |
+| global route with no overflow before detailed routing | zero | missed in the judged run 10: 383 (M5 91, M6 292); 0 in run 11, not yet routed | run 10, run 11 |
+| detailed routing clean | zero markers | 0 markers after the ECO round's routing, 0 antenna violations (the router's own check); the sign-off routing, DRC and LVS checks find nothing that fails | run 10, whole `signoff run` |
+| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | run 10, whole `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 10, whole `signoff run` |
+| cells | about 50,000 (estimate) | 96,148 synthesised at `NUM_WALKS` = 8 (130,884 at 16 in run 01); 114,850 placed in the final database | run 10, whole `signoff run` |
 
-One mutant survives the bench in the whole sign-off runs of runs 06 and 07: bit 4 of
+One mutant survives the bench in the whole sign-off runs of runs 06, 07 and 10: bit 4 of
 the reset constant of the arbiter's hole register inverted
 (`rtl/mtt_arbiter.sv` line 344). No test can catch it, by this reading of
 the RTL: the register is read only through `sweeping || hole[0]`, the same
