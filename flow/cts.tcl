@@ -282,9 +282,9 @@ puts [format "flow: macros at %.1f ps after %d delay buffers, %.1f ps ahead of t
 # its longer axis, and hands the other half to a copy of its driver at their centre. A lone sink at the end
 # of a long branch gets such a copy beside it. With new buffers one level below the leaves instead, a trial
 # with 48 of them on run 11's placement ended global route 33 ps worse in setup at SS and 56 ps worse in
-# hold at FF than one with 38. The estimate here takes clock wires at M2's resistance, 2.4 times M5's, as leaf wires route
-# low; the tree's own estimate at M5 came out under 40 ps on nets that the global route put at 95 to 230 ps
-# (run 11).
+# hold at FF than one with 38. The estimate here takes clock wires at M2's resistance, 2.4 times M5's, as
+# leaf wires route low; the tree's own estimate at M5 came out under 40 ps on nets that the global route put
+# at 95 to 230 ps (run 11).
 proc sink_slews {net} {
     set sinks {}
     set worst 0.0
@@ -305,7 +305,8 @@ proc sink_slews {net} {
 }
 set_wire_rc -clock -layer M2
 set split 0
-for {set round 0} {$round < 3} {incr round} {
+set moved 0
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set splits {}
     foreach net [$block getNets] {
@@ -323,9 +324,28 @@ for {set round 0} {$round < 3} {incr round} {
     foreach entry $splits {
         lassign $entry net sinks
         set points {}
+        set centre_x 0
+        set centre_y 0
         foreach iterm $sinks {
             lassign [$iterm getAvgXY] found x y
             lappend points [list $iterm $x $y]
+            incr centre_x $x
+            incr centre_y $y
+        }
+        set centre_x [expr {$centre_x / [llength $points]}]
+        set centre_y [expr {$centre_y / [llength $points]}]
+
+        # Move a leaf buffer that stands away from its sinks to their centre first
+        # Leaves of the small gated trees stand at the tree's branch points, up to 60 um from their sinks
+        # (run 11). Moving every such leaf upset the tree's balance (trial on run 11's placement: FF hold
+        # -77.3 ps at global route), so only the slow ones move.
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        if {[string match BUF* [[$driver getMaster] getName]] && [llength $sinks] == [llength [$net getITerms]] - 1
+                && abs($driver_x - $centre_x) + abs($driver_y - $centre_y) > [ord::microns_to_dbu $::env(CTS_LEAF_REACH_UM)]} {
+            $driver setLocation [expr {$centre_x - [[$driver getMaster] getWidth] / 2}] $centre_y
+            incr moved
+            continue
         }
         set box [$net getTermBBox]
         set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
@@ -376,7 +396,7 @@ foreach net [$block getNets] {
         set worst [expr {max($worst, [lindex [sink_slews $net] 0])}]
     }
 }
-puts [format "flow: %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate with M2 wires" $split $worst]
+puts [format "flow: %d leaf buffers moved, %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate with M2 wires" $moved $split $worst]
 set_wire_rc -clock -layer M5
 
 # Give the trunks their rule

@@ -69,6 +69,7 @@ export CTS_CLUSTER_DIAMETER = 24
 export CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 # Routed leaf nets ran up to 2.5 times the placement estimate's slew, hence a limit well under 60 ps.
 export CTS_LEAF_SLEW_PS = 40
+export CTS_LEAF_REACH_UM = 8
 export CTS_SPLIT_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_MACRO_LEAD_PS = 30
 export CTS_MACRO_TOLERANCE_PS = 10
