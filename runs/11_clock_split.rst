@@ -4,8 +4,9 @@ Run 11: register bits, slow clock nets and full M5 and M6 capacity
 Run 11 built the block in ``build/r8`` from the flow of commit ``9a8e59d``
 and the clock-tree step of ``f87eef1``. It answers three misses of run 10:
 the rtl check's unpaired registers, the clock slew at TT and the
-global-route overflow. The run went to global routing, and its detailed
-routing was started after run 10's sign-off run had ended.
+global-route overflow. The run went through detailed routing and the ECO
+round's repair; the routing of the ECO's changes was stopped to free the
+machine for run 12.
 
 Synthesis
 ---------
@@ -107,6 +108,31 @@ and M6). M5 carried 12.3% of its capacity and M6 28.1%. Global routing took
 On the global-route estimate, the probe at TT still finds 11 clock pins over
 60 ps on 4 nets (worst 225.8 ps at ``u_order.tc_word[3]/CLK``). They are
 leaves of small gated trees whose buffer stands at a branch point of the tree,
-15 to 60 um from its sinks, so that their wires run on M2 and M3. The tree
-step of the next run moves each leaf buffer to the centre of its sinks
-before the split.
+15 to 60 um from its sinks, so that their wires run on M2 and M3.
+
+Detailed routing
+----------------
+
+Detailed routing (10 threads, beside the rtl check) took 3,221 s and ended
+with 0 markers (49,974, 8,096, 6,051, 140, 0 per pass). On the flow's
+extraction at the start of the ECO stage::
+
+    flow: after routing, ss setup WNS -7.2 ps TNS -10.8 ps, hold WNS 6.7 ps TNS 0.0 ps
+    flow: after routing, ff setup WNS 212.0 ps TNS 0.0 ps, hold WNS -1.8 ps TNS -1.8 ps
+
+Setup lost 24 ps from the global-route estimate (run 10: 62 ps). The
+repair round inserted 28 buffers on 57 nets with slew violations, resized
+61 cells, cloned 2 and added 7 hold buffers, leaving 209 nets to route
+again. The probe at TT on the routed extraction found 9 clock pins over
+60 ps on 3 nets (worst 202.2 ps at ``u_order.tc_word[3]/CLK``), against
+108 in run 10. The three nets are the leaves described below.
+
+Leaf buffers away from their sinks
+----------------------------------
+
+A trial (``build/r9``) moved every leaf buffer that stood more than 8 um
+from the centre of its sinks there (258 buffers) before the split. On its
+global-route estimate only 2 clock pins were over 60 ps (worst 69.0 ps), but
+the moves upset the tree's balance: global route ended at SS setup -37.1 ps
+and FF hold -77.3 ps (TNS -2.0 ns), so the change was not kept. Run 12 moves only the leaf buffers of the nets
+that the split step finds slow.

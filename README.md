@@ -25,13 +25,17 @@ from run 09's synthesis), hold at FF (-0.3 ps on one endpoint), clock slew
 at TT (100 pins over 60 ps) and pin slew (37 to 39 pins over 0.32 ns).
 Setup is met at every corner.
 
-Run 11 carries three flow changes that no routed run has judged yet. Synthesis
-splits array words into bits as soon as it maps them and keeps state
-encodings, for the RTL's register names. The clock trees use clusters of 12
-sinks within 24 um, BUFx8 SRAM leaves, and a step that hands half the sinks
-of every slow clock net to a copy of its driver. Global routing keeps the
-whole capacity of M5 and M6, and ends with no overflow on run 11's
-placement (run 10: 383).
+Runs 11 and 12 carry flow changes that no whole run has judged yet.
+Synthesis splits array words into bits as soon as it maps them and keeps
+state encodings, for the RTL's register names; `signoff --only rtl` passes
+every item on run 11's synthesis netlist. The clock trees use clusters of 12
+sinks within 24 um and BUFx8 SRAM leaves; after the tree, each slow clock net
+gets its leaf buffer moved to the centre of its sinks, or half its sinks
+handed to a copy of its driver. Global routing keeps the whole capacity of
+M5 and M6 and ends with no overflow (run 10: 383). Run 11, routed, kept 9
+clock pins over 60 ps at TT by the flow's own probe (run 10: 108), and run
+12 none on its global-route estimate (runs/11_clock_split.rst,
+runs/12_slow_leaves.rst).
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
