@@ -36,9 +36,10 @@ Clock trees
 -----------
 
 Run 10's routed tree had 100 clock pins over 60 ps at TT in sign-off. A
-probe at TT on the flow's extraction found the same worst pin
-(``cmt_key_entry[17]/CLK``, 127.5 ps) and 108 pins over, on leaf nets of 3 to
-20 sinks with pins spread over 36 to 128 um. The placement estimate after
+probe at TT on the flow's extraction (``make clock-slew``, in
+``scripts/clock_slew.tcl``) found the same worst pin
+(``cmt_key_entry[17]/CLK``, 127.5 ps) and 108 pins over on 20 nets, leaf
+nets of 3 to 20 sinks with pins spread over 36 to 128 um. The placement estimate after
 the tree found only 47, because it takes clock wires at M5's resistance,
 while the leaf wires route on M2 and M3. Trials on run 11's placement, each
 through the tree step and measured with the same probe on the placement

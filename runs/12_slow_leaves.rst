@@ -26,7 +26,7 @@ driver, as in run 11.
      - 11 on 4 nets, worst 225.8 ps
      - 0, worst 52.3 ps
 
-The probe is the flow's own measure: the TT libraries of the kit, the SDC
+The probe is ``make clock-slew`` (``scripts/clock_slew.tcl``), which measures and judges nothing: the TT libraries of the kit, the SDC
 of the mode ``func``, and every clock input pin of a register, clock gate
 or macro. On run 10's routed extraction it read the same worst pin as the
 sign-off clocks check (127.5 ps at ``cmt_key_entry[17]/CLK``) and 108 pins

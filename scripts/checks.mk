@@ -6,7 +6,7 @@ SIGNOFF_RUN ?= $(BUILD)/signoff/chital_mtt
 RULES_REPORT ?= $(CHECKS_DIR)/rules_report.txt
 TIMING_TOLERANCE_NS ?= 0.010
 
-.PHONY: check-vt check-rules check-flat-timing check-vt-bad check-rules-bad check-flat-timing-bad
+.PHONY: check-vt check-rules check-flat-timing check-vt-bad check-rules-bad check-flat-timing-bad clock-slew
 
 # Run a check, keep its log and pass on its status
 define run_check
@@ -46,6 +46,15 @@ check-rules-bad:
 	  --report $(CHECKS_DIR)/rules_bad_report.txt,check_rules_bad,\
 	  "^clk M3 5.018 um" "^wire txreq_valid .* on the track" "^fill fill .* on the track" \
 	  "^wire txreq_valid .* um from the track",$(CHECKS_DIR)/rules_bad_report.txt)
+
+# Clock slew at TT on a flow database: a probe that measures and judges nothing
+PROBE_STAGE ?= 5_2_route
+PROBE_SPEF ?= $(wildcard $(BUILD)/flow/$(PROBE_STAGE).spef)
+clock-slew:
+	@mkdir -p $(CHECKS_DIR)
+	@PROBE_ODB=$(BUILD)/flow/$(PROBE_STAGE).odb PROBE_SPEF="$(PROBE_SPEF)" SLEW_LIMIT_PS=60 \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/clock_slew.tcl > $(CHECKS_DIR)/clock_slew_$(PROBE_STAGE).log 2>&1; \
+	  status=$$?; grep -e "^probe:" -e "^Error" $(CHECKS_DIR)/clock_slew_$(PROBE_STAGE).log; exit $$status
 
 # Flat timing against the sign-off run
 FLAT_TIMING_ARGUMENTS = --run $(SIGNOFF_RUN) --netlist $(NETLIST) --odb $(ODB) --tolerance $(TIMING_TOLERANCE_NS) \

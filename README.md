@@ -33,7 +33,7 @@ sinks within 24 um and BUFx8 SRAM leaves; after the tree, each slow clock net
 gets its leaf buffer moved to the centre of its sinks, or half its sinks
 handed to a copy of its driver. Global routing keeps the whole capacity of
 M5 and M6 and ends with no overflow (run 10: 383). Run 11, routed, kept 9
-clock pins over 60 ps at TT by the flow's own probe (run 10: 108), and run
+clock pins over 60 ps at TT by the project's probe, `make clock-slew` (run 10: 108), and run
 12 none on its global-route estimate (runs/11_clock_split.rst,
 runs/12_slow_leaves.rst).
 
@@ -117,6 +117,7 @@ The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the pin order and the rules report |
 | `make check-vt`, `check-rules`, `check-flat-timing`, `check-final-floorplan`, `scan-sim`, `reset-sim` | the own checks on the final database and netlist |
 | `make checks-bad` | shows each own check failing on its bad input from `tests/cases/` |
+| `make clock-slew BUILD=... PROBE_STAGE=5_2_route` | a probe, not a check: clock slew at TT on every clock sink of a flow database, with its SPEF or the placement estimate (`PROBE_SPEF` picks another SPEF) |
 
 The own checks cover what the `signoff` command does not measure: the SLVT
 share (`scripts/check_vt.py`), the two manufacturability rule counts and the
