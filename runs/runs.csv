@@ -10,4 +10,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 09,2026-12-21,afe9d9d,global route (new synthesis),8,,,332.64x166.32,,-2.6,-0.006,24.1,360,,register arrays mapped without port widening; rtl check on its synthesis netlist: outputs pass and 71 RTL registers unpaired; IR and clock slew probes
 10,2026-12-22,f0cb668,whole signoff run after the ECO round,8,114850,19099,332.64x166.32,61.4,1.9,0.0,-0.3,383,0,M7 straps 0.768 um apart and M8/M9 mesh 10.8 um on run 09 synthesis; ECO round rerouted 104 nets to 0 markers; SIGNOFF FAIL only on the stale ir row (IR 1.43%); open rtl slack clocks electrical
 11,2026-12-22,9a8e59d,detailed route and ECO repair (reroute stopped),8,,,332.64x166.32,,-7.2,-0.011,-1.8,0,0,synthesis keeps register bits (rtl passes on its synthesis netlist); clusters of 12 in 24 um; 35 driver copies for slow clock nets; GRT 0 overflow; routed clock probe 9 pins over 60 ps at TT
-12,2026-12-22,8f44aaf,global route,8,,,332.64x166.32,,18.2,0.0,5.3,0,,15 slow leaf buffers moved to their sinks and 15 driver copies; clock probe 0 pins over 60 ps at TT on the global-route estimate
+12,2026-12-22,8f44aaf,detailed route and ECO repair,8,,,332.64x166.32,,-16.2,-0.070,-0.3,0,0,15 slow leaf buffers moved to their sinks and 15 driver copies; routed clock probe 0 pins over 60 ps at TT (worst 57.7 ps); ECO repair left 116 nets to reroute (not run)

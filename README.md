@@ -34,7 +34,7 @@ gets its leaf buffer moved to the centre of its sinks, or half its sinks
 handed to a copy of its driver. Global routing keeps the whole capacity of
 M5 and M6 and ends with no overflow (run 10: 383). Run 11, routed, kept 9
 clock pins over 60 ps at TT by the project's probe, `make clock-slew` (run 10: 108), and run
-12 none on its global-route estimate (runs/11_clock_split.rst,
+12 none once routed (worst 57.7 ps) (runs/11_clock_split.rst,
 runs/12_slow_leaves.rst).
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
