@@ -64,7 +64,7 @@ $(FLOW_DIR)/1_synth.stamp: FORCE
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(LIB_TARGETS)
 	@echo "flow: synthesis"
-	@start=$$(date +%s); yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl || exit 1; \
+	@start=$$(date +%s); YOSYS_MAX_THREADS=1 setarch -R yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl || exit 1; \
 	  echo "flow: synthesis took $$(( $$(date +%s) - start )) s"
 	@tail -n 40 $(FLOW_DIR)/reports/synth_stat.txt | grep -E "cells|Chip area" | head -4
 

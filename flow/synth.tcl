@@ -28,8 +28,13 @@ foreach lib $::env(MACRO_LIBS) {
 }
 
 # Read the RTL
+# Synthesis must repeat exactly. Three syntheses of the same inputs (runs 11 and 13, and a trial) gave three
+# netlists: splitnets and techmap order new objects by their addresses, and the parser and opt_clean run on
+# threads. The parser runs on one thread here, the make recipe runs Yosys with YOSYS_MAX_THREADS=1 and
+# address randomisation off (setarch -R), and the design is sorted after each step; two trials from
+# different build folders then gave the same netlist.
 read_slang -D SYNTHESIS --top $top -G NUM_WALKS=$::env(NUM_WALKS) \
-    --ignore-assertions --threads 4 {*}$::env(SYNTH_FILES)
+    --ignore-assertions --threads 1 {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -41,29 +46,36 @@ hierarchy -check -top $top
 yosys proc
 memory -nowiden
 splitnets
+sort
 
 # Elaborate and flatten
 # FSM recoding is off, so that state registers keep the RTL's bits (u_walker.req_op_q became one-hot, run 09).
 synth -top $top -flatten -noabc -nofsm -run :fine
 opt -purge
+sort
 
 # Map arithmetic to fast adders
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
+sort
 
 # Keep register names
 splitnets
+sort
 yosys rename -wire
 opt_clean
+sort
 
 # Gate the clocks of flops that share an enable
 # The test enable is tied low here and joined to scan_en at placement, with the scan flops.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 opt_clean
+sort
 
 # Map flops
 dfflibmap -liberty $seq_lib {*}$dont_use
 opt
+sort
 
 # Map logic for delay
 setundef -zero
@@ -80,12 +92,15 @@ foreach lib $cell_libs {
 }
 abc -D $::env(ABC_DELAY_PS) -constr $constraints {*}$abc_libs {*}$dont_use
 splitnets
+sort
 opt_clean -purge
+sort
 
 # Tie constants
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
+sort
 
 # Check and report
 tee -o $reports/synth_check.txt check -mapped
