@@ -15,27 +15,17 @@ by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Layout of run 10, the final database with its grid](runs/layout_run10.png)
 
-**Status: not signed off.** The latest whole `signoff run` judged the
-routed and streamed layout of run 10 (runs/10_denser_grid.rst), after the
-ECO round: `SIGNOFF FAIL`, with 23 checks passed. The one failure is the
-pending row of static IR drop: the drop now passes (1.43% on VDD), so
-nothing failed under the row, and the row is removed. Every other miss of
-that run is on the pending list: the RTL comparison (register names and bits
-from run 09's synthesis), hold at FF (-0.3 ps on one endpoint), clock slew
-at TT (100 pins over 60 ps) and pin slew (37 to 39 pins over 0.32 ns).
-Setup is met at every corner.
-
-Runs 11 and 12 carry flow changes that no whole run has judged yet.
-Synthesis splits array words into bits as soon as it maps them and keeps
-state encodings, for the RTL's register names; `signoff --only rtl` passes
-every item on run 11's synthesis netlist. The clock trees use clusters of 12
-sinks within 24 um and BUFx8 SRAM leaves; after the tree, each slow clock net
-gets its leaf buffer moved to the centre of its sinks, or half its sinks
-handed to a copy of its driver. Global routing keeps the whole capacity of
-M5 and M6 and ends with no overflow (run 10: 383). Run 11, routed, kept 9
-clock pins over 60 ps at TT by the project's probe, `make clock-slew` (run 10: 108), and run
-12 none once routed (worst 57.7 ps) (runs/11_clock_split.rst,
-runs/12_slow_leaves.rst).
+**Status: not signed off.** The latest whole `signoff run` came from
+`make signoff` in a clean checkout (run 13, runs/13_clean_rebuild.rst):
+`SIGNOFF FAIL`, with 23 checks passed. rtl and slack failed only on their
+pending rows, under which nothing fails any more (both rows removed): setup
+and hold are met in both modes at every corner (func SS setup +0.5 ps, FF
+hold +2.9 ps). Open: clock slew at TT (7 pins over 60 ps) and port skew at SS
+(56.9 ps against 55.6 ps), and pin slew (6 pins over 0.32 ns at SS). The own
+rule check misses on clock trunk wire below M5 (7,699 segments). Synthesis
+repeats exactly from commit `05173a1`, after run 13; no whole run has judged
+its netlist. The target table below still quotes run 10 where run 13 is not
+yet entered.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
