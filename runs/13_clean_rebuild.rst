@@ -4,7 +4,7 @@ Run 13: make signoff from a clean checkout
 Run 13 is ``make signoff THREADS=8 RECORD=--record`` in a clean clone of
 commit ``ae179ac`` with a fresh ``HOME``: every flow stage from synthesis to
 GDS, the whole ``signoff run``, the own checks and the hand-off views, in one
-invocation of about 5 h 45 min. Make ended with status 2: the sign-off verdict
+invocation of 18,082 s (5 h 1 min). Make ended with status 2: the sign-off verdict
 and the trunk-wire rule below.
 
 Flow: synthesis 191 s, global placement 1,283 s, tree 320 s (43 leaf buffers
