@@ -136,3 +136,9 @@ max = 2
 [[goal]]
 figure = "bench_translations_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 332.64 x 166.32 um, 2:1, 52% utilisation at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 55324.0
+max = 55325.0
