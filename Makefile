@@ -33,8 +33,11 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # Run bench, mutants and coverage
+FUNCTION_THREADS ?= $(THREADS)
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
+	@start=$$(date +%s); \
+	  signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/function; \
+	  status=$$?; echo "function: took $$(( $$(date +%s) - start )) s with $(FUNCTION_THREADS) threads"; exit $$status
 
 # Test the reference model
 model-test:
@@ -42,14 +45,22 @@ model-test:
 
 # Judge constraints and taps on the placed database
 early: $(BUILD)/flow/3_1_global.odb
-	signoff run $(CONFIG) --early $(BUILD)/flow/3_1_global.odb -j $(THREADS) --out $(BUILD)/signoff/early
+	@start=$$(date +%s); \
+	  signoff run $(CONFIG) --early $(BUILD)/flow/3_1_global.odb -j $(THREADS) --out $(BUILD)/signoff/early; \
+	  status=$$?; echo "early: took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(BUILD)/flow/3_1_global.odb
 	python3 scripts/check_floorplan.py --odb $(BUILD)/flow/3_1_global.odb --settings flow/settings.mk
 
 # Everything that CI runs
-test: model-test function global early check-floorplan check-floorplan-bad
+# The function checks run beside synthesis and placement, on at most six threads, so that with the
+# eight of global placement they fit a fifteen-core machine. Each step's output is shown whole when
+# it ends, and -k lets every step finish, so that one run shows every failure.
+TEST_STEPS := model-test function global early check-floorplan check-floorplan-bad
+TEST_FUNCTION_THREADS := $(if $(filter 1 2 3 4 5 6,$(THREADS)),$(THREADS),6)
+test:
+	@$(MAKE) -j 4 -k --output-sync=target --no-print-directory $(TEST_STEPS) FUNCTION_THREADS=$(TEST_FUNCTION_THREADS)
 
 # Rebuild every stage to GDS, run the whole sign-off, the own checks and the hand-off views
 # The own checks run even when sign-off fails, so that every miss is seen in one pass.
