@@ -13,6 +13,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include scripts/exceptions.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include protocol/model.mk

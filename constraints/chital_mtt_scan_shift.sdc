@@ -27,7 +27,10 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Hold scan shift and test bypass on
 # Shift mode: every scan flop takes its scan input, every clock gate is open, and the reset synchronisers pass
 # rst_n and presetn straight through.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held at the scan flops rather than at its port. Held at 1 on a clock gate's SE pin, it makes the
+# timer drop the kit gate's rising CLK to GCLK arc, which has no when condition, because the condition of a
+# falling arc (ENA + !ENA * SE) is then true, and the gated registers would lose their rising clock edge.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -55,6 +58,11 @@ set_input_delay {*}$apb -max 2500 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb -max 2500 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable
+# It stays free at the clock gates, so it takes the tester's budget of the scan ports there.
+set_input_delay {*}$core -max 2500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Core ports
 # They carry no traffic while shifting, so they take the tester's budget of the scan ports.

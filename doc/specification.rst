@@ -875,7 +875,7 @@ against 65.6 mV and 38.4 mV with the old one.
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every fourth M7 track from the kit's track origin is reserved, 1,367 tracks
+Every fourth M7 track from the kit's track origin is reserved, 1,300 tracks
 across the die. Each is covered by a routing blockage one wire wide over the
 full height, which keeps the router's wires off the track and at legal spacing
 from a chip-level wire on it. The grid puts its M7 straps on the first and
