@@ -17,11 +17,11 @@ VIEW_FILES := $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM)_lvs.
 	$(VIEW_STEM)_func_standalone.sdc $(VIEW_STEM)_scan_shift_standalone.sdc \
 	$(VIEW_STEM)_pins.csv $(VIEWS_DIR)/rules_report.txt
 
-.PHONY: views
+.PHONY: views check-abstract check-timing-model
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) check-abstract check-timing-model
 	@echo "views: done in $(VIEWS_DIR)"
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) | awk '{printf "views: %12d  %s\n", $$5, $$9}'
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES) $(MODEL_REPORT)) | awk '{printf "views: %12d  %s\n", $$5, $$9}'
 
 # Run one OpenROAD session and show its progress lines
 define views_session
@@ -57,8 +57,24 @@ $(VIEWS_SPEF): $(FINAL_ODB) flow/views_parasitics.tcl flow/views_load.tcl flow/r
 	$(call views_session,flow/views_parasitics.tcl,parasitics,VIEWS_CORNER=ss)
 
 # Timing models in mode func, one session a corner
-$(VIEW_STEM)_%.lib: $(FINAL_ODB) $(VIEWS_SPEF) $(SDC_FUNC) $(SDC_FUNC_SCAN) flow/views_model.tcl flow/views_load.tcl
+$(VIEW_STEM)_%.lib: $(FINAL_ODB) $(VIEWS_SPEF) $(SDC_FUNC) $(SDC_FUNC_SCAN) flow/views_model.tcl flow/views_constraints.tcl \
+	flow/views_load.tcl
 	$(call views_session,flow/views_model.tcl,model_$*,VIEWS_CORNER=$* VIEWS_SDC_SOURCES="$(SDC_FUNC) $(SDC_FUNC_SCAN)")
+
+# Port timing of the flat netlist under the same constraints, one session a corner
+VIEW_FLAT_DIR := $(VIEWS_DIR)/checks
+$(VIEW_FLAT_DIR)/flat_%.txt: $(FINAL_ODB) $(VIEWS_SPEF) $(SDC_FUNC) $(SDC_FUNC_SCAN) flow/views_flat.tcl \
+	flow/views_constraints.tcl flow/views_load.tcl
+	@mkdir -p $(@D)
+	$(call views_session,flow/views_flat.tcl,flat_$*,VIEWS_CORNER=$* VIEWS_SDC_SOURCES="$(SDC_FUNC) $(SDC_FUNC_SCAN)" VIEWS_FLAT=$@)
+
+# Model arcs against the flat timing
+MODEL_REPORT := $(VIEWS_DIR)/model_report.txt
+MODEL_LIMIT_PS ?= 5
+MODEL_PAIRS = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_STEM)_$(corner).lib $(VIEW_FLAT_DIR)/flat_$(corner).txt)
+check-timing-model: $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib $(VIEW_FLAT_DIR)/flat_$(corner).txt) \
+	scripts/compare_model.py
+	@python3 scripts/compare_model.py $(MODEL_PAIRS) --limit-ps $(MODEL_LIMIT_PS) --report $(MODEL_REPORT)
 
 # Constraints as committed
 $(VIEWS_DIR)/$(notdir $(SDC_FUNC)): $(SDC_FUNC)
@@ -79,6 +95,14 @@ $(VIEW_STEM)_pins.csv: $(FINAL_ODB) scripts/pin_order.py
 	@mkdir -p $(@D)
 	@python3 scripts/pin_order.py --odb $< --out $@
 
-# Rules report
+# Abstract against the reserved tracks and the pin order
+ABSTRACT_ARGUMENTS = --lef $(VIEW_STEM).lef --pins $(VIEW_STEM)_pins.csv --tech-lef $(TECH_LEF) \
+	--tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+check-abstract: $(VIEW_STEM).lef $(VIEW_STEM)_pins.csv scripts/check_abstract.py
+	@python3 scripts/check_abstract.py $(ABSTRACT_ARGUMENTS)
+
+# Rules report and its list of trunk nets, only from the database of these views
 $(VIEWS_DIR)/rules_report.txt: $(RULES_REPORT)
+	@grep -qxF "Database: $(FINAL_ODB)" $< || { echo "views: MISS, $< was not made from $(FINAL_ODB)"; exit 1; }
 	$(views_copy)
+	@cp $(basename $<)_trunk_nets.txt $(@D)/

@@ -1,24 +1,12 @@
 # Chital-MTT timing model
 source flow/views_load.tcl
-read_spef $::env(VIEWS_SPEF)
+set session model
+source flow/views_constraints.tcl
 
-# Read the functional constraints without input drivers
-# write_timing_model counts a driving cell on the clock port into every arc, which makes hold at the top look
-# better than flat timing, so the ports stay undriven here.
-set ::views_no_driver 1
-foreach constraints $::env(VIEWS_SDC_SOURCES) {
-    read_sdc $constraints
-}
-
-# Stop if the constraints still set a driver
-set written $::env(VIEWS_DIR)/logs/model_$corner.sdc
-write_sdc -no_timestamp $written
-set handle [open $written]
-set text [read $handle]
-close $handle
-if {[string first set_driving_cell $text] >= 0} {
-    error "views: the constraints set a driving cell although ::views_no_driver is 1"
-}
+# Take the load off the outputs
+# write_timing_model anchors each output table at the arrival under the constraints' load and adds the driver's
+# delay at the table's load on top, so a load left on the port would be counted twice.
+set_load 0 [all_outputs]
 
 # Report the block's own slack at this corner
 set setup [sta::worst_slack_cmd max]

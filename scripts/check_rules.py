@@ -412,7 +412,10 @@ def run_check(arguments):
         f"Pin access: the routed shapes of a trunk net on {', '.join(LOW_LAYERS)} are joined into groups where they touch "
         f"on one layer or share a via. A group is pin access when it touches the pin shapes of exactly one instance or "
         f"block pin and its segments add up to at most {ACCESS_LIMIT_UM:.1f} um. Every segment of any other group is "
-        f"counted, with the length of its longer side.",
+        f"counted, with the length of its longer side. A trunk on M5 or M6 reaches a cell's clock pin through a "
+        f"via stack, which needs short jogs on M2 to M4 (track pitches of 0.036 to 0.048 um) to land on the pin. The "
+        f"limit leaves room for those jogs, and the single pin keeps any wire that joins two pins below M5 in the "
+        f"count.",
         f"Reserved tracks: every fourth {RESERVED_LAYER} track from the first of the block's track grid "
         f"({len(reserved['reserved'])} tracks, x = {um(reserved['reserved'][0], dbu)} um and on every "
         f"{um(reserved['reserved'][1] - reserved['reserved'][0], dbu) if len(reserved['reserved']) > 1 else '-'} um), "
@@ -422,8 +425,8 @@ def run_check(arguments):
         f"{RESERVED_LAYER} obstructions are the reservation itself and are not counted "
         f"({reserved['obstructed']} sit on reserved tracks, {reserved['other_obstructions']} elsewhere).",
         "Padding: scan flops and logic cells with four or more inputs get one site of padding on each side at "
-        f"placement. It is not one of the two counts; {crowded} padded cells have a neighbour, fill and decap aside, "
-        "less than one site away.",
+        f"placement. The padding is noted and not judged. In the rows as placed, {crowded} padded cells have a "
+        "neighbour less than one site away, fill and decap aside.",
         "",
         "Counts",
         "",
@@ -431,6 +434,8 @@ def run_check(arguments):
         f"{len(trunks)} trunk nets, {routed} routed, {access_stacks} pin access groups left out)",
         f"Block shapes on reserved {RESERVED_LAYER} tracks: {len(reserved['on_track'])}",
         f"Block shapes closer than the minimum spacing to a reserved {RESERVED_LAYER} track: {len(reserved['too_close'])}",
+        f"Padded cells with a neighbour less than one site away, fill and decap aside: {crowded} "
+        f"({padded} padded masters; noted, not judged)",
         "",
         "Clock trunk nets",
         "",

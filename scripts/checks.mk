@@ -66,3 +66,19 @@ check-flat-timing:
 check-flat-timing-bad:
 	$(call run_bad_check,scripts/check_flat_timing.py $(FLAT_TIMING_ARGUMENTS) --reuse \
 	  --edit tests/cases/flat_timing_bad.py,check_flat_timing_bad,"MISS func SS setup")
+
+# Hand-off views
+.PHONY: check-abstract-bad check-timing-model-bad
+checks-bad: check-abstract-bad check-timing-model-bad
+
+check-abstract-bad: $(VIEW_STEM).lef $(VIEW_STEM)_pins.csv
+	$(call run_bad_check,scripts/check_abstract.py $(ABSTRACT_ARGUMENTS) --edit tests/cases/abstract_bad.py \
+	  ,check_abstract_bad,"covers the reserved track" "is closer than 0.032 um to the reserved track" \
+	  "pin txreq_valid is on M5 at the west edge" "supply pin VDD has a shape on M8" \
+	  "pin evt_valid is in the abstract and not in the pin order")
+
+check-timing-model-bad: $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib $(VIEW_FLAT_DIR)/flat_$(corner).txt)
+	$(call run_bad_check,scripts/compare_model.py $(MODEL_PAIRS) --limit-ps $(MODEL_LIMIT_PS) \
+	  --report $(CHECKS_DIR)/model_bad_report.txt --edit tests/cases/model_bad.py,check_timing_model_bad,\
+	  "MISS ss setup_rising .* differs by 50.00 ps" "MISS tt model arc rising_edge .* has no flat counterpart" \
+	  "MISS ff flat arc setup_rising ftin_data.0. from pclk. rise is missing from the model")

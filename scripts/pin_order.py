@@ -26,7 +26,6 @@ def collect(block, dbu):
     rows = []
     for bterm in block.getBTerms():
         name = bterm.getName()
-        direction = bterm.getIoType().lower()
         supply = bterm.getSigType() in ("POWER", "GROUND")
         boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
         if not boxes:
@@ -39,34 +38,30 @@ def collect(block, dbu):
                 edge = touching[0]
             else:
                 raise SystemExit(f"pins: {name} touches {len(touching)} die edges, not one")
-            rows.append({
-                "edge": edge,
-                "name": name,
-                "direction": direction,
-                "layer": box.getTechLayer().getName(),
-                "x_um": (box.xMin() + box.xMax()) / 2 / dbu,
-                "y_um": (box.yMin() + box.yMax()) / 2 / dbu,
-            })
+            # Measure along the edge, y on the west and east and x elsewhere
+            if edge in ("west", "east"):
+                coordinate = (box.yMin() + box.yMax()) / 2 / dbu
+            else:
+                coordinate = (box.xMin() + box.xMax()) / 2 / dbu
+            rows.append({"pin": name, "edge": edge, "layer": box.getTechLayer().getName(), "coordinate": coordinate})
     return rows
 
 
 def order(rows):
     ordered = []
     for edge in EDGES + ("core",):
-        along = "y_um" if edge in ("west", "east") else "x_um"
-        on_edge = sorted((row for row in rows if row["edge"] == edge), key=lambda row: (row[along], row["name"]))
+        on_edge = sorted((row for row in rows if row["edge"] == edge), key=lambda row: (row["coordinate"], row["pin"]))
         for position, row in enumerate(on_edge, 1):
-            ordered.append(dict(row, position=position))
+            ordered.append(dict(row, order=position))
     return ordered
 
 
 def write(rows, path):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["edge", "position", "name", "direction", "layer", "x_um", "y_um"])
+        writer.writerow(["pin", "edge", "layer", "order", "coordinate_um"])
         for row in rows:
-            writer.writerow([row["edge"], row["position"], row["name"], row["direction"], row["layer"],
-                             f"{row['x_um']:.3f}", f"{row['y_um']:.3f}"])
+            writer.writerow([row["pin"], row["edge"], row["layer"], row["order"], f"{row['coordinate']:.4f}"])
 
 
 def run(arguments):
