@@ -397,6 +397,13 @@ foreach net [$block getNets] {
     }
 }
 puts [format "flow: %d leaf buffers moved, %d split buffers, worst clock sink slew %.1f ps at SS on the placement estimate with M2 wires" $moved $split $worst]
+
+# Bring the port registers near the register mean
+# The gated trees start at their clock gates, which placement may leave far from the registers (run 14:
+# 36 AXI read data registers 47 ps late at SS behind a gate 67 um away). The window leaves room for the
+# routed wires, which the ECO stage measures again.
+source flow/clock_tune.tcl
+balance_port_registers $block $::env(CTS_PORT_WINDOW_PS) 3 $::env(CTS_PORT_DELAY_BUFFER) {estimate_parasitics -placement}
 set_wire_rc -clock -layer M5
 
 # Give the trunks their rule

@@ -7,17 +7,30 @@ source flow/eco_setup.tcl
 extract 5_2_route
 set misses [report_slack "after routing"]
 
+# Report the worst routed paths before any repair
+report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+    -format full_clock_expanded > $reports/5_3_eco_routed_paths.txt
+
 # Repair what routing left and drop the wires of the changed nets
-if {$misses && !$::env(ECO_REPAIR)} {
-    puts "flow: ECO repair is off (ECO_REPAIR 0), so the misses after routing are left as they are"
+if {!$::env(ECO_REPAIR)} {
+    puts "flow: ECO repair is off (ECO_REPAIR 0), so what routing left is left as it is"
 }
-if {$misses && $::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR)} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    repair_design
+
+    # Mend the clock leaves on the routed parasitics
+    # One round each, measured on the extraction: slow leaves step up a size, and port registers outside the
+    # window are tapped higher or delayed.
+    source flow/clock_tune.tcl
+    set sized [size_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
+    puts "flow: [llength $sized] clock leaf drivers stepped up for slew over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
+    set clock_nets [balance_port_registers $block $::env(ECO_PORT_WINDOW_PS) 1 $::env(CTS_PORT_DELAY_BUFFER) {}]
+
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization 85
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization 85
     # Legalise only new and resized cells: every unchanged cell is locked, so that no routed cell moves under
@@ -51,6 +64,12 @@ if {$misses && $::env(ECO_REPAIR)} {
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set touched [$net getName] $net
             }
+        }
+    }
+    foreach name $clock_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
         }
     }
     dict for {name net} $touched {

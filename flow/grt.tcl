@@ -67,7 +67,7 @@ foreach corner {ss ff} {
     puts [format "flow: before repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
         [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

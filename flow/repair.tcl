@@ -29,7 +29,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew and load, then setup at the slow corner, then hold at both
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30
 

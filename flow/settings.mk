@@ -75,16 +75,27 @@ export CTS_MACRO_LEAD_PS = 30
 export CTS_MACRO_TOLERANCE_PS = 10
 export CTS_MACRO_BRANCHES = 4
 export CTS_MACRO_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+# Port registers must arrive within 55.6 ps (5% of the period) of the register mean at every corner; the tree
+# holds them within 35 ps on the placement estimate.
+export CTS_PORT_WINDOW_PS = 35
+export CTS_PORT_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 
 # Repair after the tree
 # The SRAM inputs need about 50 ps of hold at both corners, so hold is repaired with a margin.
 export HOLD_MARGIN_PS = 10
+# Routed far-end slews on long nets ran up to 9% over the 0.32 ns limit after an ECO round that repaired
+# them without a margin (run 13), so repair before routing aims 20% under the limit and the ECO round 10%.
+export SLEW_MARGIN_PERCENT = 20
 
 # ECO on the routed database
 # Rerouted nets shift slack by a few picoseconds, so the round repairs setup and hold with a small margin.
 export ECO_SETUP_MARGIN_PS = 5
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_REPAIR = 1
+export ECO_SLEW_MARGIN_PERCENT = 10
+# Routed clock leaves are held under 55 ps at SS, and port registers within 50 ps of the register mean.
+export ECO_CLOCK_SLEW_PS = 55
+export ECO_PORT_WINDOW_PS = 50
 
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
