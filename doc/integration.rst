@@ -442,7 +442,8 @@ Hand-off views
      - Liberty
      - timing model of mode ``func`` at one corner each, written without a
        driving cell on the inputs, because a driver on the clock port would
-       enter every arc
+       enter every arc; the models are nominal, so apply the block's derates
+       (5% early and late, 10% on the SRAMs) at your level
    * - ``chital_mtt_func_standalone.sdc``, ``chital_mtt_scan_shift_standalone.sdc``
      - SDC
      - the constraints of each mode as read at SS, with each port delay

@@ -8,7 +8,7 @@ extract 5_2_route
 set misses [report_slack "after routing"]
 
 # Report the worst routed paths before any repair
-report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
     -format full_clock_expanded > $reports/5_3_eco_routed_paths.txt
 
 # Repair what routing left and drop the wires of the changed nets
