@@ -14,6 +14,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include scripts/exceptions.mk
+include scripts/pictures.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include protocol/model.mk
