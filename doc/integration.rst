@@ -139,9 +139,29 @@ hold uncertainty, 5% derates early and late, and a further 10% on the SRAMs.
 The block builds its own trees from the two pins, so its Liberty models give
 the insertion delay in their port arcs. If your tree delivers the edge to the
 block's registers when it reaches your own, the budgets above are what you
-have. In run 13 the registers on port paths spread up to 56.9 ps from the
-mean arrival of ``clk`` at SS, against the sign-off limit of 55.6 ps (5% of
-the period); 33 of 4,848 port registers lie beyond it, and this is open.
+have. The tree holds the registers on port paths near the mean arrival of
+their clock: it taps a clock gate whose port registers arrive late one level
+higher in the tree, and delays a leaf whose port registers arrive early, until
+they lie within 35 ps on its own estimate; the ECO stage measures them again
+on the routed extraction with a 50 ps window. In run 14 they spread up to
+41.9 ps from the mean of ``clk`` at SS, against the sign-off limit of 55.6 ps
+(5% of the period); in run 13, before this step, they spread 56.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival at the registers (run 14)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 397.1 ps
+     - 307.0 ps
+     - 260.6 ps
+   * - ``pclk``
+     - 150.2 ps
+     - 111.1 ps
+     - 90.5 ps
 
 Resets
 ------

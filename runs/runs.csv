@@ -12,3 +12,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 11,2026-12-22,9a8e59d,detailed route and ECO repair (reroute stopped),8,,,332.64x166.32,,-7.2,-0.011,-1.8,0,0,synthesis keeps register bits (rtl passes on its synthesis netlist); clusters of 12 in 24 um; 35 driver copies for slow clock nets; GRT 0 overflow; routed clock probe 9 pins over 60 ps at TT
 12,2026-12-22,8f44aaf,detailed route and ECO repair,8,,,332.64x166.32,,-16.2,-0.070,-0.3,0,0,15 slow leaf buffers moved to their sinks and 15 driver copies; routed clock probe 0 pins over 60 ps at TT (worst 57.7 ps); ECO repair left 116 nets to reroute (not run)
 13,2026-12-22,ae179ac,make signoff from a clean checkout,8,113927,,332.64x166.32,61.4,0.5,0.0,2.9,0,0,SIGNOFF FAIL only on stale rtl and slack rows; open clocks (7 pins TT slew; port skew 56.9 ps) and electrical (6 pins SS)
+14,2026-12-22,b1dcb18,stage by stage to GDS; signoff --only slack clocks electrical parasitics goals,8,116507,,332.64x166.32,,-58.5,-0.259,6.8,0,1293,port registers within 42.2 ps routed (flow measure); 8 clock leaves stepped up in the ECO round; ECO routing left 1293 markers; trunk wire 7383

@@ -13,19 +13,29 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Layout of run 10, the final database with its grid](runs/layout_run10.png)
+![Layout of run 14's final database: standard cells, SRAM macros and routing by layer](runs/layout_run14.png)
+
+![Clock trees of run 14: trunk nets, leaf nets, buffers and clock gates](runs/clock_run14.png)
 
 **Status: not signed off.** The latest whole `signoff run` came from
 `make signoff` in a clean checkout (run 13, runs/13_clean_rebuild.rst):
-`SIGNOFF FAIL`, with 23 checks passed. rtl and slack failed only on their
-pending rows, under which nothing fails any more (both rows removed): setup
-and hold are met in both modes at every corner (func SS setup +0.5 ps, FF
-hold +2.9 ps). Open: clock slew at TT (7 pins over 60 ps) and port skew at SS
-(56.9 ps against 55.6 ps), and pin slew (6 pins over 0.32 ns at SS). The own
-rule check misses on clock trunk wire below M5 (7,699 segments). Synthesis
-repeats exactly from commit `05173a1`, after run 13; no whole run has judged
-its netlist. The target table below still quotes run 10 where run 13 is not
-yet entered.
+`SIGNOFF FAIL`, with 23 checks passed and clocks and electrical open. Setup
+and hold were met in both modes at every corner (func SS setup +0.5 ps, FF
+hold +2.9 ps); clock slew at TT (7 pins over 60 ps), port skew at SS (56.9 ps
+against 55.6 ps) and pin slew (6 pins over 0.32 ns at SS) were open, and the
+own rule check missed on clock trunk wire below M5 (7,699 segments).
+
+Run 14 (runs/14_closure_trial.rst) is a stage-by-stage trial of fixes for
+those classes, judged with `signoff run --only` on its final database, not a
+whole run. Its port registers came within 41.9 ps of the register mean at SS,
+inside the 55.6 ps limit, after the tree learned to tap a late clock gate
+higher. It also found what still stands in the way: nets of
+about 100 loads whose routed delay the global-route estimate reads up to
+84 ps short, which put SS setup at -58.5 ps after the ECO round, whose
+routing also ended with 1,293 markers; and the global route stage's
+incremental rerouting, which drops the trunks' M5 and M6 layers (7,383
+segments below M5). Each open item is in signoff/pending with its best
+figure.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -34,22 +44,41 @@ outline. No RTL has changed since.
 
 ## Targets
 
+Each row gives the figure of the latest run that measured it. Run 13 is the
+latest whole run (`make signoff` from a clean checkout of `ae179ac`); run 14
+is a stage-by-stage trial on `b1dcb18`, judged with `signoff run --only`; the
+CI run is `.ci/run` from a clean clone of `771a8f4`.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency | at most 7 cycles | 6 cycles | bench `workload` under `signoff --only bench` |
-| feedthrough latency | exactly 2 cycles | 2 cycles | bench `workload` |
-| translations per cycle on hits | at least 1.0 | 1.0 | bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed by hold at FF: -0.3 ps on 1 endpoint in both modes; setup met (func SS +1.9 ps, TT +156.8 ps, FF +224.1 ps); hold SS +18.9 ps, TT +13.5 ps | run 10, whole `signoff run` |
-| SLVT share | at most 32% of cells | 6.7% (7,670 of 114,716 cells, `check_vt.py` on the final database) | run 10 |
-| static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.35 mV) on VSS, worst in the macro row | run 10, whole `signoff run` |
-| clock trunk wire below M5 | zero | missed: 7,330 segments, 3,203.5 um on M2 to M4 (`check_rules.py` on the final database) | run 10 |
-| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing (`check_rules.py`, routed wires and grid) | run 10 |
-| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site (`check_rules.py`) | run 10 |
-| global route with no overflow before detailed routing | zero | missed in the judged run 10: 383 (M5 91, M6 292); 0 in run 11, not yet routed | run 10, run 11 |
-| detailed routing clean | zero markers | 0 markers after the ECO round's routing, 0 antenna violations (the router's own check); the sign-off routing, DRC and LVS checks find nothing that fails | run 10, whole `signoff run` |
-| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | run 10, whole `signoff run` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 10, whole `signoff run` |
-| cells | about 50,000 (estimate) | 96,148 synthesised at `NUM_WALKS` = 8 (130,884 at 16 in run 01); 114,850 placed in the final database | run 10, whole `signoff run` |
+| hit latency | at most 7 cycles | 6 cycles | CI run, bench `workload` |
+| feedthrough latency | exactly 2 cycles | 2 cycles | CI run, bench `workload` |
+| translations per cycle on hits | at least 1.0 | 1.0 | CI run, bench `workload` |
+| setup and hold in every mode, SS with OCV and FF, routed | met | met: func SS setup +0.5 ps, TT +131.4 ps, FF +187.5 ps; hold SS +21.9 ps, TT +12.4 ps, FF +2.9 ps; scan_shift setup at least +4,443.2 ps, hold as func | run 13, whole `signoff run` |
+| | | missed: SS setup -58.5 ps on 29 of 55,235 endpoints in func (`link_b_slot[2]`), hold met | run 14, `signoff run --only slack` |
+| SLVT share | at most 32% of cells | 7.4% (8,397 of 113,927 cells) | run 13, `check_vt.py` |
+| | | 7.1% (8,319 of 116,507 cells) | run 14, `check_vt.py` |
+| static IR drop | at most 2% per rail | passed; the per-rail figures were not copied into the records | run 13, whole `signoff run` |
+| | | 1.43% (10.0 mV) on VDD, 1.05% (7.35 mV) on VSS, worst in the macro row, on the same grid | run 10, whole `signoff run` |
+| clock slew at TT | at most 60 ps at every clock pin | missed: 113.7 ps, 7 of 26,095 pins over | run 13, whole `signoff run` |
+| | | missed: 172.6 ps, 6 of 26,095 pins over, on leaves that the ECO round's routing left with shorts | run 14, `signoff run --only clocks` |
+| port skew at every corner | within 55.6 ps of the register mean | missed: 56.9 ps at SS on `clk`, 33 of 4,848 port registers | run 13, whole `signoff run` |
+| | | met: 41.9 ps at SS | run 14, `signoff run --only clocks` |
+| pin slew | at most 0.32 ns | missed: 0.348 ns, 6 pins at SS, 1 at TT | run 13, whole `signoff run` |
+| | | missed: 0.448 ns, 14 pins at SS, 11 at TT, 10 at FF | run 14, `signoff run --only electrical` |
+| clock trunk wire below M5 | zero | missed: 7,699 segments, 4,157.0 um on M2 to M4 | run 13, `check_rules.py` |
+| | | missed: 7,383 segments | run 14, `check_rules.py` |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 13 and run 14, `check_rules.py` |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 14, `check_rules.py` |
+| global route with no overflow before detailed routing | zero | 0 | run 13 and run 14 |
+| detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 13, whole `signoff run` |
+| | | missed: 1,293 markers after the ECO round's routing (0 before the round) | run 14 |
+| outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 13, whole `signoff run` |
+| coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | CI run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | CI run |
+| power | reported | 124.6 mW on the sign-off workload | run 13, whole `signoff run` |
+| cells | about 50,000 (estimate) | 96,368 synthesised, 113,927 in the final database | run 13, whole `signoff run` |
+| | | 96,539 synthesised (repeatable synthesis), 116,507 in the final database | run 14 |
 
 One mutant survives the bench in the whole sign-off runs of runs 06, 07 and 10: bit 4 of
 the reset constant of the arbiter's hole register inverted
@@ -91,7 +120,7 @@ protocol models document.
 The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and the
 `signoff` command, which is the project's sign-off. The Murphi models need
-`rumur` (Debian package), which `.ci/run` installs.
+`rumur` (Debian package, `apt-get install rumur`); CI does not run them.
 
 ## Use
 
@@ -104,7 +133,8 @@ The project needs the tools installed on an ASAP7 flow machine: Yosys (with
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `scan`, `repair`, `route`, `final` | the flow stages; each checkpoint is rebuilt when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds every stage to GDS, runs the whole `signoff` command, then the own checks and the hand-off views; it takes hours and runs outside CI |
-| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the pin order and the rules report |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the pin order and the rules report; then `check-abstract` (no M7 obstruction on a reserved track, every LEF pin on the edge and layer of the pin order) and `check-timing-model` (each model's port arcs against flat nominal timing at its corner, 5 ps limit, report in `model_report.txt`) |
+| `make exceptions` | the endpoints that each timing exception of both modes covers, one session a mode, in `build/exceptions/` |
 | `make check-vt`, `check-rules`, `check-flat-timing`, `check-final-floorplan`, `scan-sim`, `reset-sim` | the own checks on the final database and netlist |
 | `make checks-bad` | shows each own check failing on its bad input from `tests/cases/` |
 | `make clock-slew BUILD=... PROBE_STAGE=5_2_route` | a probe, not a check: clock slew at TT on every clock sink of a flow database, with its SPEF or the placement estimate (`PROBE_SPEF` picks another SPEF) |
@@ -118,13 +148,16 @@ Verilator and a four-state reset simulation in Icarus on the final netlist
 (`scripts/run_scan_sim.py`, `scripts/run_reset_sim.py`), and agreement of
 flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 
-CI runs `.ci/run`, which installs `rumur` and calls `make test`. A run of it
-from a clean clone of commit `e72f1bc` with an empty `HOME` took 2,474 s
-(41 minutes) on this machine, with a detailed-routing job of fourteen
-threads beside it; global placement took 1,572 s of that, and the sign-off
-function checks with mutants and coverage about 8 minutes. That is inside
-the 180-minute limit but above the 20-minute aim, because global placement
-of about 97,000 cells dominates.
+CI runs `.ci/run`, which checks the installed tools and calls `make test`.
+`make test` runs its steps with `make -j 4 -k`: the function checks (six
+threads) beside synthesis and global placement (eight threads), so that one
+run shows every failure. A run of it from a clean clone of commit `771a8f4`
+with an empty `HOME` took 2,024 s (34 minutes), with a place-and-route job of
+eight threads beside it: synthesis 286 s, floorplan 105 s, global placement
+1,490 s, the early sign-off run and floorplan checks 142 s, and the function
+checks (376 s) entirely beside synthesis. That is inside the 180-minute limit
+but above the 20-minute aim, because global placement of about 97,000 cells
+dominates.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
