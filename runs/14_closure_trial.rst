@@ -203,6 +203,13 @@ Reserved M7 tracks: 0 shapes on them and 0 too close. The hand-off views
 were written from this database, and ``check-abstract`` passed (1,300
 reserved tracks open, 2,323 pin order rows matched).
 
+``check-timing-model`` failed: 3,050 of 7,808 port arcs differ from flat
+nominal timing by more than 5 ps at each corner, the largest 28.88 ps at SS,
+18.54 ps at TT and 13.10 ps at FF, all on clock-to-output arcs where the
+model is later (``scan_out[8]`` from ``clk``); the ``ftout_*`` clock-to-output
+arcs are all about 7.6 ps late at FF, an offset whose cause was not found in
+this run. Report: ``build/r14/views/model_report.txt``.
+
 Not run on this database: the whole sign-off run (function, logic, layout,
 decks, IR and power), the scan and reset simulations and flat timing.
 

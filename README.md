@@ -68,6 +68,8 @@ CI run is `.ci/run` from a clean clone of `771a8f4`.
 | | | missed: 0.448 ns, 14 pins at SS, 11 at TT, 10 at FF | run 14, `signoff run --only electrical` |
 | clock trunk wire below M5 | zero | missed: 7,699 segments, 4,157.0 um on M2 to M4 | run 13, `check_rules.py` |
 | | | missed: 7,383 segments | run 14, `check_rules.py` |
+| Liberty models against flat nominal timing | within 5 ps on every port arc | missed: 3,050 of 7,808 arcs over at each corner, largest 28.88 ps at SS, 18.54 ps at TT, 13.10 ps at FF (clock to `scan_out[8]`, model later) | run 14, `make views` (`check-timing-model`) |
+| abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 14, `make views` (`check-abstract`) |
 | block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 13 and run 14, `check_rules.py` |
 | one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 14, `check_rules.py` |
 | global route with no overflow before detailed routing | zero | 0 | run 13 and run 14 |
@@ -151,13 +153,14 @@ flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 CI runs `.ci/run`, which checks the installed tools and calls `make test`.
 `make test` runs its steps with `make -j 4 -k`: the function checks (six
 threads) beside synthesis and global placement (eight threads), so that one
-run shows every failure. A run of it from a clean clone of commit `771a8f4`
-with an empty `HOME` took 2,024 s (34 minutes), with a place-and-route job of
-eight threads beside it: synthesis 286 s, floorplan 105 s, global placement
-1,490 s, the early sign-off run and floorplan checks 142 s, and the function
-checks (376 s) entirely beside synthesis. That is inside the 180-minute limit
-but above the 20-minute aim, because global placement of about 97,000 cells
-dominates.
+run shows every failure. A run of it from a clean clone of commit `c8d1a5f`
+with an empty `HOME` took 1,477 s (25 minutes), with the hand-off views of
+run 14 (four threads) beside it: synthesis 289 s, floorplan about 110 s,
+global placement 975 s, then the early sign-off run and the floorplan checks,
+and the function checks (388 s) entirely beside synthesis and placement. An
+earlier run from `771a8f4`, beside an eight-thread place-and-route job, took
+2,024 s. Both are inside the 180-minute limit and above the 20-minute aim,
+because global placement of about 97,000 cells dominates.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
