@@ -463,7 +463,12 @@ Hand-off views
      - timing model of mode ``func`` at one corner each, written without a
        driving cell on the inputs, because a driver on the clock port would
        enter every arc; the models are nominal, so apply the block's derates
-       (5% early and late, 10% on the SRAMs) at your level
+       (5% early and late, 10% on the SRAMs) at your level; ``make views``
+       compares every port arc with flat nominal timing of the same database
+       at zero external load (run 14: 7,808 arcs a corner, largest
+       difference 0.00 ps at SS, TT and FF); the load axis of the output
+       tables comes from the model writer alone and is not compared, because
+       the flat timing on SPEF parasitics leaves a port's ``set_load`` out
    * - ``chital_mtt_func_standalone.sdc``, ``chital_mtt_scan_shift_standalone.sdc``
      - SDC
      - the constraints of each mode as read at SS, with each port delay

@@ -3,6 +3,13 @@ source flow/views_load.tcl
 set session flat
 source flow/views_constraints.tcl
 
+# Take the load off the outputs, as the model session does
+# On nets with SPEF parasitics the delay calculation leaves set_load on an output port out: in run 14 at FF
+# the arrival at ftout_side[15] was 484.53 ps with 0 fF and with 10 fF. With the constraints' load recorded
+# here, the model was read 10 fF further along its load axis than the flat timing stood, and every clock to
+# output arc came out 7.6 ps (FF) to 16.1 ps (SS) late. Both sessions now time the outputs without it.
+set_load 0 [all_outputs]
+
 # Update the timing
 sta::worst_slack_cmd max
 

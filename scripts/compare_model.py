@@ -333,8 +333,10 @@ def write_report(path, results, limit, failed):
         "the worst path of each input transition. A clock to output value is the latest "
         "arrival at the port from the registers of one clock edge, counted from that edge at the clock port. A "
         "combinational value is the largest delay from an input to an output. Model tables are read at zero "
-        "input slew and at the output's load in the constraints plus the model pin's own capacitance, as the top "
-        "level sees the net. The flat timing keeps every timing derate of the constraints.",
+        "input slew and at the output load that the flat session records plus the model pin's own capacitance. Both "
+        "sessions take the constraints' load off the outputs, since the delay calculation leaves set_load on a port "
+        "whose net has SPEF parasitics out, so that load is zero. Both take the timing derates off too, since the "
+        "model writer leaves them out, so the comparison is nominal; the integration notes give the derates.",
         "",
         f"Limit: {limit:.1f} ps on every arc. A model arc without a flat counterpart, a flat arc missing from the "
         "model and a port without an arc that is neither a clock, a supply, held constant nor left open are faults.",

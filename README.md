@@ -68,7 +68,7 @@ CI run is `.ci/run` from a clean clone of `771a8f4`.
 | | | missed: 0.448 ns, 14 pins at SS, 11 at TT, 10 at FF | run 14, `signoff run --only electrical` |
 | clock trunk wire below M5 | zero | missed: 7,699 segments, 4,157.0 um on M2 to M4 | run 13, `check_rules.py` |
 | | | missed: 7,383 segments | run 14, `check_rules.py` |
-| Liberty models against flat nominal timing | within 5 ps on every port arc | missed: 3,050 of 7,808 arcs over at each corner, largest 28.88 ps at SS, 18.54 ps at TT, 13.10 ps at FF (clock to `scan_out[8]`, model later) | run 14, `make views` (`check-timing-model`) |
+| Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 14, `check-timing-model` after the fix to the flat session |
 | abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 14, `make views` (`check-abstract`) |
 | block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 13 and run 14, `check_rules.py` |
 | one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 14, `check_rules.py` |
