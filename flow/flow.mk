@@ -76,8 +76,8 @@ RULES_VARS :=
 PDN_VARS := M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M8_STRAP_PITCH M9_STRAP_PITCH
 PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETUP_MARGIN_PS MACRO_LIBS
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW_PS CTS_LEAF_REACH_UM CTS_SPLIT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_MACRO_TOLERANCE_PS CTS_MACRO_BRANCHES CTS_MACRO_BRANCH_BUFFER CTS_PORT_WINDOW_PS CTS_PORT_DELAY_BUFFER
-REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT
-GRT_VARS := GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS SLEW_MARGIN_PERCENT
+REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT MAX_FANOUT
+GRT_VARS := GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS SLEW_MARGIN_PERCENT MAX_FANOUT
 ECO_VARS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR ECO_SLEW_MARGIN_PERCENT ECO_CLOCK_SLEW_PS ECO_PORT_WINDOW_PS CTS_PORT_DELAY_BUFFER
 ROUTE_VARS := ROUTE_END_ITERATION
 FINAL_VARS := FILL_CELLS GDS_FILES KLAYOUT_TECH
@@ -140,6 +140,19 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	    --gds $(GDS_FILES) --top $(DESIGN_TOP) --allow-empty 'fake.*' --out $(FLOW_DIR)/final.gds >> $(LOGS)/6_final.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/6_final.log; exit 1; }; \
 	  echo "flow: 6_final took $$(( $$(date +%s) - start )) s"
+
+# Route the ECO's nets, in a new session for each pin that loses its access point (flow/reroute.tcl)
+$(FLOW_DIR)/5_4_reroute.odb: $(FLOW_DIR)/5_4_reroute.stamp
+	@echo "flow: 5_4_reroute"
+	@rm -f $(FLOW_DIR)/5_4_reroute_pins.txt; start=$$(date +%s); attempt=1; \
+	  while true; do \
+	    $(OPENROAD_STAGE) flow/reroute.tcl > $(LOGS)/5_4_reroute.log 2>&1 && break; \
+	    cp $(LOGS)/5_4_reroute.log $(LOGS)/5_4_reroute_attempt$$attempt.log; \
+	    if ! grep -q "^flow: retry:" $(LOGS)/5_4_reroute.log || [ $$attempt -ge 4 ]; then tail -n 30 $(LOGS)/5_4_reroute.log; exit 1; fi; \
+	    grep "^flow: retry:" $(LOGS)/5_4_reroute.log; attempt=$$((attempt + 1)); \
+	  done; \
+	  echo "flow: 5_4_reroute took $$(( $$(date +%s) - start )) s in $$attempt attempts"
+	@grep -h "^flow:" $(LOGS)/5_4_reroute.log || true
 
 stage_script = flow/$(lastword $(subst _, ,$(basename $(@F)))).tcl
 stage_number = $(firstword $(subst _, ,$(@F)))

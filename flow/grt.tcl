@@ -48,6 +48,29 @@ foreach net [$block getNets] {
 }
 puts "flow: trunk rule taken off $cleared nets below clock gates"
 
+# Hold the clock tree's cells in place through this stage
+# Legalising after each repair moved clock buffers and gates, and incremental global routing then routed their
+# nets again: in run 14, 143 clock trunk nets came out with guides on M2 to M4 and M7 (1,696.8 um), against 1
+# after a plain global route. A whole new route at the end of the stage (run 15's first trial) left 91 such
+# nets, and one gated trunk then took 95 um of M4 and read 100 ps slower, so that hold repaired before it no
+# longer held (FF hold -74.4 ps). With the tree's cells locked, their nets keep the first route.
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend clock_cells $inst
+    }
+}
+puts "flow: [llength $clock_cells] clock tree cells locked through global routing"
+
 # Route globally
 # Congestion is reported and left for detailed routing rather than stopping the stage. Over the macro row
 # only M6 runs east-west, so the upper layers keep more of their capacity.
@@ -67,6 +90,7 @@ foreach corner {ss ff} {
     puts [format "flow: before repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
         [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT)
 global_route -start_incremental
 detailed_placement
@@ -93,6 +117,9 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_utilization 80 
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 check_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
 
 global_connect
 

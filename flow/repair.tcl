@@ -28,7 +28,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew and load, then setup at the slow corner, then hold at both
+# Repair slew, load and fan-out, then setup at the slow corner, then hold at both
+# In run 14 a BUFx10 drove 100 loads (76 fF), and the routed extraction read its far load 58 ps later than
+# the global-route estimate: the estimate's Steiner tree of so many pins was far shorter than the route. The
+# limit holds in the flow's sessions only; the sign-off constraints set none.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_utilization 80
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80 -max_buffer_percent 30

@@ -13,22 +13,14 @@ foreach net [$block getNets] {
 }
 puts "flow: $open nets without wires"
 # A pin of an untouched net can lose its access point in an ECO route (DRT-1231, run 08 at
-# u_park.link[467][2]/D). The router names the pin only in its log, so the log is kept, that pin's net loses
-# its wires, and the route starts again.
-set attempt 0
-while {$open} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
-        -output_drc $reports/5_4_reroute_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr attempt] > 3} {
-        error $message
-    }
-    foreach {line pin} $pins {
+# u_park.link[467][2]/D, run 14 at a scan flop's SE). The router names the pin only in its log. Its partial
+# routing stays in the session, so a second attempt there starts from wires that it then keeps: in run 14
+# that left 1,293 markers through twelve passes. So the pin is written down, the session ends, and make
+# starts the stage again from the ECO's database with that pin's net unrouted.
+set retry_file $::env(FLOW_DIR)/5_4_reroute_pins.txt
+if {[file exists $retry_file]} {
+    set handle [open $retry_file]
+    foreach pin [split [string trim [read $handle]] "\n"] {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "no connected pin $pin"
@@ -37,7 +29,28 @@ while {$open} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "flow: $pin has no access point, so its net [$net getName] is routed again"
+        puts "flow: $pin had no access point in an earlier attempt, so its net [$net getName] is routed again"
+        incr open
+    }
+    close $handle
+}
+if {$open} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -output_drc $reports/5_4_reroute_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            error $message
+        }
+        set handle [open $retry_file a]
+        foreach {line pin} $pins {
+            puts $handle $pin
+            puts "flow: retry: $pin has no access point"
+        }
+        close $handle
+        exit 3
     }
 }
 write_db $::env(FLOW_DIR)/5_4_reroute.odb

@@ -86,6 +86,9 @@ export HOLD_MARGIN_PS = 10
 # Routed far-end slews on long nets ran up to 9% over the 0.32 ns limit after an ECO round that repaired
 # them without a margin (run 13), so repair before routing aims 20% under the limit and the ECO round 10%.
 export SLEW_MARGIN_PERCENT = 20
+# Nets of about 100 loads routed far longer than the global-route estimate (run 14: 58 ps at one far load),
+# so repair splits every signal net above this fan-out.
+export MAX_FANOUT = 32
 
 # ECO on the routed database
 # Rerouted nets shift slack by a few picoseconds, so the round repairs setup and hold with a small margin.
