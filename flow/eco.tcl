@@ -16,6 +16,20 @@ if {!$::env(ECO_REPAIR)} {
     puts "flow: ECO repair is off (ECO_REPAIR 0), so what routing left is left as it is"
 }
 if {$::env(ECO_REPAIR)} {
+    # A cell that keeps its place and changes only its threshold voltage keeps its footprint and pins (the
+    # kit's three flavours of a cell differ only in the name and the threshold-voltage layer), so its nets keep
+    # their routed wires and parasitics. In run 15 the round dropped the wires of every resized cell's nets,
+    # timed them on the placement estimate, and read a 121 um net 43 ps faster than its routing.
+    proc same_footprint {before inst} {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            return 0
+        }
+        lassign [dict get $before $name] master location
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} now
+        return [expr {$master eq $now && $location eq [$inst getLocation]}]
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -33,14 +47,14 @@ if {$::env(ECO_REPAIR)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization 85
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization 85
-    # Legalise only new and resized cells: every unchanged cell is locked, so that no routed cell moves under
+    # Legalise only new and re-footprinted cells: every unchanged cell, and every cell that changed only its
+    # threshold voltage, is locked, so that no routed cell moves under
     # the wires that stay. In the first trial, legalising everything moved cells by 6,029 um in all, and the
     # router's first pass then met 400,969 markers.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [same_footprint $before $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -52,11 +66,11 @@ if {$::env(ECO_REPAIR)} {
     }
     check_placement
 
-    # Drop the wires of every net on a new, resized or moved cell
+    # Drop the wires of every net on a new, moved or re-footprinted cell
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[same_footprint $before $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
