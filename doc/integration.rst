@@ -321,13 +321,14 @@ on pending rows under which nothing failed any more.
    * - SLVT share, floorplan, scan shift, reset simulation, flat timing
      - pass (SLVT 7.4%)
 
-Run 15, a stage-by-stage build judged by a whole ``signoff run`` that had
-not ended when it was recorded, met pin slew at every corner in both modes,
+Run 15, a stage-by-stage build judged by a whole ``signoff run`` on its
+database (``SIGNOFF FAIL``: 24 checks passed), met pin slew at every corner in both modes,
 passed routing-related DRC, LVS, parasitics, power, grid, equivalence, the
 gate-level bench, coverage and mutants, and missed func setup at SS by
-22.2 ps on 5 endpoints. Its IR check passed (1.43%, 10.0 mV, on ``VDD`` and
-1.05%, 7.37 mV, on ``VSS``); its clock slew, port skew and routing checks had
-not ended. Clock trunk wire below M5 counted 7,477 segments (3,144.4 um).
+22.2 ps on 5 endpoints. Its routing and IR checks passed (1.43%, 10.0 mV, on
+``VDD`` and 1.05%, 7.37 mV, on ``VSS``), port skew held (43.1 ps at SS), and
+clock slew at TT missed on 5 pins (80.6 ps). Hold: SS +24.2, TT +14.0, FF
++5.3 ps. Clock trunk wire below M5 counted 7,477 segments (3,144.4 um).
 Its hand-off views passed both view checks.
 
 The kit has no LVS deck and no antenna rules, so LVS traces the GDS's metal

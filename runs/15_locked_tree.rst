@@ -122,26 +122,39 @@ Sign-off items and own checks on the final database
 ---------------------------------------------------
 
 ``signoff run signoff/chital_mtt.toml -D flow=build/r15/flow -j 8``, a whole
-run on the staged database, started at 00:44 UTC. When this record was
-written (02:30 UTC) its clocks check was still in its last timing audit
-(mode ``scan_shift`` at SS, over an hour), and ``ir`` (it passed a few minutes later, below), ``routing``, ``sdc``,
-``constrained``, ``exceptions``, ``macros``, ``goals``, ``faults``,
-``levels`` and ``record`` had not printed a result, so there is no verdict
-for this run. The results printed by then::
+run on the staged database (7,154 s; its clocks check took 6,578 s)::
 
-    PASS  lock, size, structure, design, bench, coverage, equiv, crossings,
-          lvs, gatesim, power, grid, mutants, drc, rtl, parasitics,
-          corners, placement
-    N/A   frozen, rebuilt, antenna
-    FAIL  electrical   13 of 14 items passed, 2032 s
-            fail pending/*: nothing fails under the pending row chital_mtt:electrical: remove the row
-    OPEN  slack        41 of 42 items passed, 2038 s
-            fail setup/func/SS: -0.022209 ns (at least 0), u_park.ready_count[1]$_SDFF_PN0_/QN to
-            u_order.g_bank[3].u_file.u_macro/ren_in; 5 of 55235 endpoints miss, by 0.05151 ns in all
+    SIGNOFF FAIL chital_mtt (not signed off): 24 passed; failed: routing, electrical, record;
+    open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   fail pending/*: nothing fails under the pending row chital_mtt:electrical: remove the row
+    FAIL  routing      fail pending/*: nothing fails under the pending row chital_mtt:routing: remove the row
+    OPEN  slack        fail setup/func/SS: -0.022209 ns (at least 0), u_park.ready_count[1]$_SDFF_PN0_/QN to
+                       u_order.g_bank[3].u_file.u_macro/ren_in; 5 of 55235 endpoints miss, by 0.05151 ns in all
+    OPEN  clocks       fail slew/func/TT: 80.596 ps (at most 60), kc_aux[21]$_SDFF_PP0_/CLK; 5 of 26095 pins over
+    FAIL  record       cell_area_um2, excepted_endpoints, setup_slack_ns, wire_length_um differ from runs/signoff.csv
 
-After that, ``ir`` passed (6,683 s): the sign-off IR tool's logs give a worst
-drop of 10.0 mV (1.43%) on VDD and 7.37 mV (1.05%) on VSS, static, with the
-M9 pin shapes as ideal supplies.
+``routing`` and ``electrical`` failed only on their pending rows, which are
+removed. ``record`` compares with runs/signoff.csv, which holds run 13's whole
+run; this staged run was not recorded there. ``goals`` passed (6 of 6,
+outline 55,324.7 um2), and so did ``ir``: 10.0 mV (1.43%) on VDD and 7.37 mV
+(1.05%) on VSS, static, with the M9 pin shapes as ideal supplies. Power
+124.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS / TT / FF
+     - -22.2 / +151.8 / +228.5 ps
+     - +24.2 / +14.0 / +5.3 ps
+   * - scan_shift SS / TT / FF
+     - +3,184.0 / +4,500.6 / +4,679.4 ps
+     - as func
+
+Clock insertion (mean arrival at the registers): ``clk`` 391.8 / 302.6 /
+256.5 ps and ``pclk`` 149.7 / 110.7 / 90.1 ps at SS / TT / FF.
 
 Pin slew is met at every corner in both modes: ``electrical`` failed only
 on its pending row, which is removed. Setup misses at SS by 22.2 ps on 5
@@ -154,7 +167,7 @@ modes at SS, TT and FF passed. The mutant that survives, as in runs 06 to
 
    * - figure
      - run 14 (``--only``)
-     - run 15 (whole run, partial at this record)
+     - run 15 (whole run on the staged database)
    * - func setup SS
      - -58.5 ps, 29 endpoints
      - -22.2 ps, 5 endpoints
@@ -164,9 +177,12 @@ modes at SS, TT and FF passed. The mutant that survives, as in runs 06 to
    * - markers after the ECO round's routing (flow)
      - 1,293
      - 0
-   * - clock slew at TT, port skew at SS
-     - 172.6 ps (6 pins); 41.9 ps
-     - not ended at this record
+   * - clock slew at TT (limit 60 ps)
+     - 172.6 ps, 6 pins over
+     - 80.6 ps, 5 pins over (``kc_aux[21]``)
+   * - port skew at SS (limit 55.6 ps)
+     - 41.9 ps
+     - 43.1 ps
    * - clock trunk wire below M5 (``check_rules.py``)
      - 7,383 segments, 3,973.4 um
      - 7,477 segments, 3,144.4 um

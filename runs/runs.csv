@@ -13,4 +13,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 12,2026-12-22,8f44aaf,detailed route and ECO repair,8,,,332.64x166.32,,-16.2,-0.070,-0.3,0,0,15 slow leaf buffers moved to their sinks and 15 driver copies; routed clock probe 0 pins over 60 ps at TT (worst 57.7 ps); ECO repair left 116 nets to reroute (not run)
 13,2026-12-22,ae179ac,make signoff from a clean checkout,8,113927,,332.64x166.32,61.4,0.5,0.0,2.9,0,0,SIGNOFF FAIL only on stale rtl and slack rows; open clocks (7 pins TT slew; port skew 56.9 ps) and electrical (6 pins SS)
 14,2026-12-22,b1dcb18,stage by stage to GDS; signoff --only slack clocks electrical parasitics goals,8,116507,,332.64x166.32,,-58.5,-0.259,6.8,0,1293,port registers within 42.2 ps routed (flow measure); 8 clock leaves stepped up in the ECO round; ECO routing left 1293 markers; trunk wire 7383
-15,2026-12-23,d53f152,stage by stage from the tree to GDS on run 14's placement; whole signoff run not ended at record,8,119029,,332.64x166.32,,-22.2,-0.052,,0,0,fan-out limit 32; tree cells locked through global routing (GRT end SS -3.7 ps FF hold +11.7 ps); ECO routing 0 markers in 2 attempts; pin slew met; trunk wire 7477
+15,2026-12-23,d53f152,stage by stage from the tree to GDS on run 14 placement; whole signoff run on the database (SIGNOFF FAIL; open slack clocks),8,119029,,332.64x166.32,,-22.2,-0.052,5.3,0,0,fan-out limit 32; tree cells locked through global routing (GRT end SS -3.7 ps FF hold +11.7 ps); ECO routing 0 markers in 2 attempts; pin slew met; trunk wire 7477; TT clock slew 80.6 ps on 5 pins; port skew 43.1 ps

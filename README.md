@@ -31,9 +31,11 @@ whole runs. Run 14 brought port skew inside its limit (41.9 ps at SS). Run 15
 limits fan-out in repair, holds the clock tree's cells in place through
 global routing, and starts the ECO routing in a new session when a pin loses
 its access point: its ECO routing ended with 0 markers (run 14: 1,293), and
-in a whole `signoff run` on its database, which had not ended when it was
-recorded, pin slew and static IR drop (1.43% on VDD, 1.05% on VSS) were met and func SS setup missed by
-22.2 ps on 5 endpoints (run 14: 58.5 ps on 29). Clock trunk wire below M5
+in a whole `signoff run` on its database (`SIGNOFF FAIL`: 24 passed, open
+slack and clocks, and failed only on stale pending rows and the record of
+run 13), pin slew and static IR drop (1.43% on VDD, 1.05% on VSS) were met,
+port skew held (43.1 ps), and func SS setup missed by 22.2 ps on 5 endpoints
+(run 14: 58.5 ps on 29) and clock slew at TT by 80.6 ps on 5 pins. Clock trunk wire below M5
 still misses (7,477 segments). Each open item is in signoff/pending with its
 best figure.
 
@@ -47,8 +49,8 @@ outline. No RTL has changed since.
 Each row gives the figure of the latest run that measured it. Run 13 is the
 latest whole run (`make signoff` from a clean checkout of `ae179ac`); run 14
 is a stage-by-stage trial on `b1dcb18`, judged with `signoff run --only`; run
-15 is a stage-by-stage trial on `d53f152`, from a whole `signoff run` that had
-not ended when it was recorded; the CI run is `.ci/run` from a clean clone of `771a8f4`.
+15 is a stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on
+its database; the CI run is `.ci/run` from a clean clone of `771a8f4`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +59,7 @@ not ended when it was recorded; the CI run is `.ci/run` from a clean clone of `7
 | translations per cycle on hits | at least 1.0 | 1.0 | CI run, bench `workload` |
 | setup and hold in every mode, SS with OCV and FF, routed | met | met: func SS setup +0.5 ps, TT +131.4 ps, FF +187.5 ps; hold SS +21.9 ps, TT +12.4 ps, FF +2.9 ps; scan_shift setup at least +4,443.2 ps, hold as func | run 13, whole `signoff run` |
 | | | missed: SS setup -58.5 ps on 29 of 55,235 endpoints in func (`link_b_slot[2]`), hold met | run 14, `signoff run --only slack` |
-| | | missed: SS setup -22.2 ps on 5 of 55,235 endpoints in func (`u_park.ready_count[1]` to an SRAM read enable); every other setup and hold item met | run 15, `signoff run` (slack) |
+| | | missed: func SS setup -22.2 ps on 5 of 55,235 endpoints (`u_park.ready_count[1]` to an SRAM read enable); TT +151.8 ps, FF +228.5 ps; hold SS +24.2 ps, TT +14.0 ps, FF +5.3 ps; scan_shift setup at least +3,184.0 ps, hold as func | run 15, `signoff run` |
 | SLVT share | at most 32% of cells | 7.4% (8,397 of 113,927 cells) | run 13, `check_vt.py` |
 | | | 7.1% (8,319 of 116,507 cells) | run 14, `check_vt.py` |
 | | | 7.1% (8,451 of 119,029 cells) | run 15, `check_vt.py` |
@@ -66,8 +68,10 @@ not ended when it was recorded; the CI run is `.ci/run` from a clean clone of `7
 | | | passed: 1.43% (10.0 mV) on VDD, 1.05% (7.37 mV) on VSS (the sign-off IR tool's logs) | run 15, `signoff run` (ir) |
 | clock slew at TT | at most 60 ps at every clock pin | missed: 113.7 ps, 7 of 26,095 pins over | run 13, whole `signoff run` |
 | | | missed: 172.6 ps, 6 of 26,095 pins over, on leaves that the ECO round's routing left with shorts | run 14, `signoff run --only clocks` |
+| | | missed: 80.6 ps, 5 of 26,095 pins over (`kc_aux[21]`) | run 15, `signoff run` |
 | port skew at every corner | within 55.6 ps of the register mean | missed: 56.9 ps at SS on `clk`, 33 of 4,848 port registers | run 13, whole `signoff run` |
 | | | met: 41.9 ps at SS | run 14, `signoff run --only clocks` |
+| | | met: 43.1 ps at SS | run 15, `signoff run` |
 | pin slew | at most 0.32 ns | missed: 0.348 ns, 6 pins at SS, 1 at TT | run 13, whole `signoff run` |
 | | | missed: 0.448 ns, 14 pins at SS, 11 at TT, 10 at FF | run 14, `signoff run --only electrical` |
 | | | met at every corner in both modes | run 15, `signoff run` (electrical) |
@@ -81,11 +85,12 @@ not ended when it was recorded; the CI run is `.ci/run` from a clean clone of `7
 | global route with no overflow before detailed routing | zero | 0 | run 13 and run 14 |
 | detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 13, whole `signoff run` |
 | | | missed: 1,293 markers after the ECO round's routing (0 before the round) | run 14 |
-| | | 0 markers after the ECO round's routing (flow's report); DRC, LVS and parasitics checks pass, routing check not ended at the record | run 15 |
+| | | 0 markers after the ECO round's routing; routing, DRC and LVS checks pass | run 15, `signoff run` |
 | outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 13, whole `signoff run` |
 | coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | CI run |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | CI run |
 | power | reported | 124.6 mW on the sign-off workload | run 13, whole `signoff run` |
+| | | 124.6 mW | run 15, `signoff run` |
 | cells | about 50,000 (estimate) | 96,368 synthesised, 113,927 in the final database | run 13, whole `signoff run` |
 | | | 96,539 synthesised (repeatable synthesis), 116,507 in the final database | run 14 |
 | | | 96,539 synthesised, 119,029 in the final database (2,241 fan-out buffers from repair) | run 15 |
