@@ -37,9 +37,52 @@ if {$::env(ECO_REPAIR)} {
     global_route -start_incremental
 
     # Mend the clock leaves on the routed parasitics
-    # One round each, measured on the extraction: slow leaves step up a size, and port registers outside the
-    # window are tapped higher or delayed.
+    # One round each, measured on the extraction: slow leaves are split or step up a size, and port registers
+    # outside the window are tapped higher or delayed.
     source flow/clock_tune.tcl
+
+    # Give the slow far sinks of a leaf a buffer of their own
+    # Where the sinks' slew exceeds the driver's own output slew by over half the limit, they are slow
+    # through the wire, and a larger driver barely helps (run 15: three sinks at the end of a 91 um leaf read
+    # 84, 81 and 80 ps at SS, TT and FF after a step up). Leaves whose driver is slow are stepped up below.
+    set split 0
+    foreach leaf [clock_leaves $block] {
+        lassign $leaf net sinks
+        set output [$net getFirstOutput]
+        set worst [leaf_slew $sinks]
+        if {$worst <= $::env(ECO_CLOCK_SLEW_PS)} {
+            continue
+        }
+        set own [sta::get_property [iterm_pin $output] slew_max]
+        puts [format "flow: leaf %s at %.1f ps, its driver's output at %.1f ps" [$net getName] $worst $own]
+        if {$worst - $own <= $::env(ECO_CLOCK_SLEW_PS) / 2.0} {
+            continue
+        }
+        set far {}
+        set x 0
+        set y 0
+        foreach iterm $sinks {
+            if {[sta::get_property [iterm_pin $iterm] slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+                lappend far [iterm_pin $iterm]
+                set box [[$iterm getInst] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$x / [llength $far] / $dbu}] [expr {$y / [llength $far] / $dbu}]]
+        insert_buffer -buffer_cell $::env(ECO_LEAF_SPLIT_BUFFER) -load_pins $far -location $location \
+            -buffer_name clkbuf_eco_split_$split -net_name clknet_eco_split_$split
+        incr split
+        puts [format "flow: %s split, %d of %d sinks over %s ps moved to a buffer at (%.2f, %.2f)" [$net getName] \
+            [llength $far] [llength $sinks] $::env(ECO_CLOCK_SLEW_PS) {*}$location]
+    }
+    foreach net [$block getNets] {
+        if {[string match clknet_eco_split_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    puts "flow: $split clock leaves split for slew in their wires"
     set sized [size_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
     puts "flow: [llength $sized] clock leaf drivers stepped up for slew over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
     set clock_nets [balance_port_registers $block $::env(ECO_PORT_WINDOW_PS) 1 $::env(CTS_PORT_DELAY_BUFFER) {}]

@@ -48,6 +48,9 @@ foreach net [$block getNets] {
 }
 puts "flow: trunk rule taken off $cleared nets below clock gates"
 
+# Space the pins of each clock trunk net apart
+source flow/trunk_spacing.tcl
+
 # Hold the clock tree's cells in place through this stage
 # Legalising after each repair moved clock buffers and gates, and incremental global routing then routed their
 # nets again: in run 14, 143 clock trunk nets came out with guides on M2 to M4 and M7 (1,696.8 um), against 1

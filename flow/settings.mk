@@ -98,12 +98,15 @@ export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN_PERCENT = 10
 # Routed clock leaves are held under 55 ps at SS, and port registers within 50 ps of the register mean.
 export ECO_CLOCK_SLEW_PS = 55
+export ECO_LEAF_SPLIT_BUFFER = BUFx4_ASAP7_75t_SL
 export ECO_PORT_WINDOW_PS = 50
 
 # Routing
 # Signals use M2 to M7; M1 carries only the cells' own shapes and pin access.
 # M5 and M6 keep their whole capacity: they were 15% and 32% used in run 10, whose overflow of 383 lay
 # on them, in single GCells along the macro row's upper edge.
+# Global routing's GCells are 0.57 um wide, so trunk pins 2 um apart have two GCells of M5 and M6 between them.
+export TRUNK_PIN_SPACING_UM = 2.0
 export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.0 M6 0.0 M7 0.1
 # Each round of congestion iterations took about a minute at this size. Run 10 stopped after 3 rounds
 # with its overflow left to detailed routing.
