@@ -85,6 +85,33 @@ if {$::env(ECO_REPAIR)} {
     puts "flow: $split clock leaves split for slew in their wires"
     set sized [size_slow_leaves $block $::env(ECO_CLOCK_SLEW_PS)]
     puts "flow: [llength $sized] clock leaf drivers stepped up for slew over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
+
+    # Step up clock gates whose output is slow
+    # The tree builder leaves every gate at ICGx1, and one that drives its branch's root buffer from far off
+    # read 147 ps of output slew and 82 ps of delay at SS on the worst routed path of run 16.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/GCLK"]
+        set start [sta::get_property $pin slew_max]
+        set slew $start
+        while {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+            set master [next_size [[$inst getMaster] getName] 1]
+            if {$master eq ""} {
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set slew [sta::get_property $pin slew_max]
+        }
+        if {$slew != $start} {
+            puts [format "flow: clock gate %s at %.1f ps, now %s at %.1f ps" [$inst getName] $start \
+                [[$inst getMaster] getName] $slew]
+            incr gates
+        }
+    }
+    puts "flow: $gates clock gates stepped up for output slew over $::env(ECO_CLOCK_SLEW_PS) ps at SS"
     set clock_nets [balance_port_registers $block $::env(ECO_PORT_WINDOW_PS) 1 $::env(CTS_PORT_DELAY_BUFFER) {}]
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT)
