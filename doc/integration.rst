@@ -10,7 +10,7 @@ The port contract is in the Chital-MTT interface document.
 Outline and orientation
 -----------------------
 
-The block is a rectangle of 332.64 x 166.32 um (55,324.7 um2 in run 13), long
+The block is a rectangle of 332.64 x 166.32 um (55,324.7 um2 in run 16), long
 axis east-west, with a core margin of 2.16 um. The 19 SRAMs stand in one row
 along the south edge, at most 84 um tall, and the logic fills the band above
 them.
@@ -25,7 +25,8 @@ Pins and budgets
 
 Signal pins sit on M4 and M6 at the west and east edges, and on M5 at the
 north and south edges. Run 02's floorplan check found all 2,262 signal pins on
-their edges and layers, and run 13's check of the final layout passed.
+their edges and layers, and run 16's check of the final layout passed, as
+did its check of the abstract against the pin order (2,323 rows).
 
 The budgets count from the mean arrival of the block's own clock at its
 registers. A budget on an interface binds every signal of it, the ready in the
@@ -107,8 +108,9 @@ The feedthrough pins enter and leave on M6 at matching heights, lane by lane
 with each byte enable beside its data. The scan pins sit at the mouths of the
 channels between the macro columns.
 
-Run 13 met setup and hold with these budgets in both modes at every corner
-(func setup +0.5 ps at SS, hold +2.9 ps at FF).
+Run 16 met hold with these budgets in both modes at every corner, and missed
+func setup at SS by 13.3 ps on 4 endpoints inside the block (run 13 met
+both, func setup +0.5 ps at SS).
 
 Clocks
 ------
@@ -143,25 +145,27 @@ have. The tree holds the registers on port paths near the mean arrival of
 their clock: it taps a clock gate whose port registers arrive late one level
 higher in the tree, and delays a leaf whose port registers arrive early, until
 they lie within 35 ps on its own estimate; the ECO stage measures them again
-on the routed extraction with a 50 ps window. In run 14 they spread up to
-41.9 ps from the mean of ``clk`` at SS, against the sign-off limit of 55.6 ps
-(5% of the period); in run 13, before this step, they spread 56.9 ps.
+on the routed extraction with a 50 ps window. In run 16 one port register,
+``kc_aux[44]``, arrived 66.7 ps after the mean of ``clk`` at SS (58.8 ps at
+TT), against the sign-off limit of 55.6 ps (5% of the period); every other
+port register was within it. In runs 14 and 15 they spread up to 41.9 and
+43.1 ps, and in run 13, before this step, 56.9 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - mean arrival at the registers (run 14)
+   * - mean arrival at the registers (run 16)
      - SS
      - TT
      - FF
    * - ``clk``
-     - 397.1 ps
+     - 396.4 ps
      - 307.0 ps
-     - 260.6 ps
+     - 261.0 ps
    * - ``pclk``
-     - 150.2 ps
-     - 111.1 ps
-     - 90.5 ps
+     - 148.0 ps
+     - 109.5 ps
+     - 89.2 ps
 
 Resets
 ------
@@ -229,7 +233,7 @@ mixes clock domains. In run 06 the ``clk`` chains held 1,720 to 1,733 flops
 and chain 15 held 219. No chain ends on the first stage of a synchroniser.
 The flow writes the order of each chain to
 ``build/flow/reports/scan_chains.txt``, and ``make scan-sim`` shifts a
-pattern through every chain of the final netlist (passed in run 13).
+pattern through every chain of the final netlist (passed in run 16).
 
 Every scan flop has only an inverted output (``QN``), so take each chain's
 inversion from the final netlist, as the shift simulation does.
@@ -253,13 +257,12 @@ only), M6 and M5, M5 straps over every macro joined to its M4 supply
 stripes, and rails on M1 and M2.
 
 The chip's static drop must stay within 2% per rail, and the drops of the
-levels add. In run 10 the block dropped 1.43% (10.0 mV) on ``VDD`` and 1.05%
-(7.35 mV) on ``VSS`` of the 0.7 V typical supply, worst in the macro row, with
-its M9 pins taken as ideal sources and each SRAM at 2.0 mW. That leaves 0.57%
-(4.0 mV) on ``VDD`` and 0.95% (6.65 mV) on ``VSS`` for your grid down to the
-block's pins. Run 13, on the same grid, passed the sign-off IR check against
-2% per rail. Run 13 put the block's power at 124.6 mW on the sign-off workload
-at 1.111 ns, with each SRAM at 2.0 mW.
+levels add. In run 16 the block dropped 1.43% (10.0 mV) on ``VDD`` and 1.05%
+(7.36 mV) on ``VSS`` of the 0.7 V typical supply, with its M9 pins taken as
+ideal sources and each SRAM at 2.0 mW (run 10 found the worst drop in the
+macro row). That leaves 0.57% (4.0 mV) on ``VDD`` and 0.95% (6.64 mV) on
+``VSS`` for your grid down to the block's pins. Run 16 put the block's power
+at 124.5 mW on the sign-off workload at 1.111 ns, with each SRAM at 2.0 mW.
 
 Reserved tracks and the abstract
 --------------------------------
@@ -267,7 +270,7 @@ Reserved tracks and the abstract
 Every fourth M7 track from the kit's track origin is reserved for your
 routing: x = 0.016 um + n x 0.256 um in the block's coordinates, 1,300 tracks
 across the die (run 02). The block puts no shape on them, its own grid
-included. Run 13 counted 0 shapes on them and 0 closer than the minimum
+included. Run 16 counted 0 shapes on them and 0 closer than the minimum
 spacing.
 
 The abstract LEF blocks every layer that the block uses over the whole
@@ -294,49 +297,50 @@ figures rest on it and are estimates:
 Sign-off status
 ---------------
 
-The block is not signed off. Run 13, ``make signoff`` from a clean checkout,
-ended with ``SIGNOFF FAIL``: 23 checks passed, and rtl and slack failed only
-on pending rows under which nothing failed any more.
+The block is not signed off. Release 1.0 is commit ``654dfd2``, and its run,
+run 16, was ``make signoff`` from a clean checkout of it. The sign-off
+command ended with ``SIGNOFF OPEN``: 25 checks passed, and slack and clocks
+are open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run 13
-   * - setup and hold, both modes, SS, TT and FF
-     - met: func setup +0.5, +131.4, +187.5 ps; hold +21.9, +12.4, +2.9 ps
-   * - routing, DRC, LVS, IR, power, equivalence, gate-level bench, coverage,
-       mutants
-     - pass
+     - run 16
+   * - setup, func, SS, TT and FF
+     - open: -13.3 ps at SS on 4 endpoints inside the block; +163.8 and
+       +233.3 ps at TT and FF
+   * - hold, both modes, SS, TT and FF
+     - met: +5.0, +7.3 and +5.6 ps
+   * - scan_shift setup
+     - met: +3,121.3 ps at SS
    * - clock slew at TT
-     - open: 7 of 26,095 clock pins over 60 ps, worst 113.7 ps
-   * - port register skew at SS on ``clk``
-     - open: 56.9 ps against 55.6 ps
-   * - pin slew
-     - open: 6 pins over 0.32 ns at SS and 1 at TT, worst 0.348 ns
+     - met: 42.4 ps against 60 ps
+   * - port register skew on ``clk``
+     - open: 66.7 ps at SS and 58.8 ps at TT against 55.6 ps, on
+       ``kc_aux[44]`` alone
+   * - pin slew, routing, DRC, LVS, IR, power, equivalence, gate-level
+       bench, coverage, mutants, exceptions
+     - pass
    * - clock trunk wire below M5 (own rule check)
-     - miss: 7,699 segments, 4,157.0 um
+     - miss: 7,911 segments, 3,605.0 um
    * - shapes on reserved M7 tracks (own rule check)
      - pass: 0, and 0 too close
-   * - SLVT share, floorplan, scan shift, reset simulation, flat timing
-     - pass (SLVT 7.4%)
+   * - SLVT share, floorplan, scan shift, reset simulation
+     - pass (SLVT 7.3%)
+   * - abstract and timing model checks of the views
+     - pass (largest model difference 0.00 ps at SS, TT and FF)
 
-Run 15, a stage-by-stage build judged by a whole ``signoff run`` on its
-database (``SIGNOFF FAIL``: 24 checks passed), met pin slew at every corner in both modes,
-passed routing-related DRC, LVS, parasitics, power, grid, equivalence, the
-gate-level bench, coverage and mutants, and missed func setup at SS by
-22.2 ps on 5 endpoints. Its routing and IR checks passed (1.43%, 10.0 mV, on
-``VDD`` and 1.05%, 7.37 mV, on ``VSS``), port skew held (43.1 ps at SS), and
-clock slew at TT missed on 5 pins (80.6 ps). Hold: SS +24.2, TT +14.0, FF
-+5.3 ps. Clock trunk wire below M5 counted 7,477 segments (3,144.4 um).
-Its hand-off views passed both view checks.
+Run 13 met setup and hold (func SS setup +0.5 ps) but missed clock slew,
+port skew and pin slew; run 15, a stage-by-stage trial, met pin slew and
+port skew and missed setup by 22.2 ps and clock slew at TT.
 
 The kit has no LVS deck and no antenna rules, so LVS traces the GDS's metal
 and vias to the cells' pins (run 07), and the antenna check was not
-applicable in run 13. In run 10, the latest record that gives the detail, DRC
+applicable in run 16. In run 10, the latest record that gives the detail, DRC
 ran on 116 of 578 windows and did not judge the markers of 16 rules that stock
-blocks also break. Synthesis repeats exactly only from a commit after run 13,
-so no whole run has yet judged a netlist from the current synthesis.
+blocks also break. Run 16 is the first whole run of a netlist from the
+current, repeatable synthesis.
 
 Timing exceptions
 -----------------
@@ -424,7 +428,7 @@ false path covers the same endpoints as the bound above it, so every
 endpoint is counted once for each of the two lines. The endpoints add up to
 240 in ``func`` and 9,456 in ``scan_shift``, 9,696 in all, which is the
 figure of sign-off's early run on the same database (run 14, after scan
-stitching).
+stitching) and of run 16's whole sign-off run.
 
 In ``scan_shift`` the scan enable is held at the flops rather than at its
 port because of the kit's clock gates. Their only rising ``CLK`` to ``GCLK``

@@ -14,3 +14,5 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 13,2026-12-22,ae179ac,make signoff from a clean checkout,8,113927,,332.64x166.32,61.4,0.5,0.0,2.9,0,0,SIGNOFF FAIL only on stale rtl and slack rows; open clocks (7 pins TT slew; port skew 56.9 ps) and electrical (6 pins SS)
 14,2026-12-22,b1dcb18,stage by stage to GDS; signoff --only slack clocks electrical parasitics goals,8,116507,,332.64x166.32,,-58.5,-0.259,6.8,0,1293,port registers within 42.2 ps routed (flow measure); 8 clock leaves stepped up in the ECO round; ECO routing left 1293 markers; trunk wire 7383
 15,2026-12-23,d53f152,stage by stage from the tree to GDS on run 14 placement; whole signoff run on the database (SIGNOFF FAIL; open slack clocks),8,119029,,332.64x166.32,,-22.2,-0.052,5.3,0,0,fan-out limit 32; tree cells locked through global routing (GRT end SS -3.7 ps FF hold +11.7 ps); ECO routing 0 markers in 2 attempts; pin slew met; trunk wire 7477; TT clock slew 80.6 ps on 5 pins; port skew 43.1 ps
+16,2026-12-23,654dfd2,make signoff from a clean checkout (release 1.0; SIGNOFF OPEN; open slack clocks),8,120847,19871.4,332.64x166.32,62.8,-13.3,-0.033,5.0,0,0,GRT end SS -9.6 ps FF hold +8.6 ps; routed SS -70.6 ps before ECO; ECO 53 nets routed in 2 attempts to 0 markers; clock slew 42.4 ps met; port skew 66.7 ps on kc_aux[44]; trunk wire 7911
+17,2026-12-23,4c9146e,stage trials on run 15 databases: trunk pin spacing to global route; ECO leaf split and clock gate sizing to the ECO database,8,,,332.64x166.32,,-4.5,,-30.2,0,,global route only: trunk nets with pins within 2 GCells 45 (run 15: 2020); FF hold -30.2 ps at GRT end; ECO on run 15 route: 1 leaf split; 46 gates stepped up; 219 nets to route; no detailed routing

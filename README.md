@@ -13,31 +13,32 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-![Layout of run 15's final database: standard cells, SRAM macros and routing by layer](runs/layout_run15.png)
+Release 1.0 is commit `654dfd2`. Its run, run 16 (runs/16_release.rst), was
+`make signoff` from a clean checkout of that commit, and the block is not
+signed off:
 
-![Clock trees of run 15: trunk nets, leaf nets, buffers and clock gates](runs/clock_run15.png)
+    SIGNOFF OPEN chital_mtt (not signed off): 25 passed; open: slack, clocks
 
-**Status: not signed off.** The latest whole `signoff run` came from
-`make signoff` in a clean checkout (run 13, runs/13_clean_rebuild.rst):
-`SIGNOFF FAIL`, with 23 checks passed and clocks and electrical open. Setup
-and hold were met in both modes at every corner (func SS setup +0.5 ps, FF
-hold +2.9 ps); clock slew at TT (7 pins over 60 ps), port skew at SS (56.9 ps
-against 55.6 ps) and pin slew (6 pins over 0.32 ns at SS) were open, and the
-own rule check missed on clock trunk wire below M5 (7,699 segments).
+![Layout of run 16's final database: standard cells, SRAM macros and routing by layer](runs/layout_run16.png)
 
-Run 14 (runs/14_closure_trial.rst) and run 15 (runs/15_locked_tree.rst) are
-stage-by-stage trials of fixes for those classes on their own databases, not
-whole runs. Run 14 brought port skew inside its limit (41.9 ps at SS). Run 15
-limits fan-out in repair, holds the clock tree's cells in place through
-global routing, and starts the ECO routing in a new session when a pin loses
-its access point: its ECO routing ended with 0 markers (run 14: 1,293), and
-in a whole `signoff run` on its database (`SIGNOFF FAIL`: 24 passed, open
-slack and clocks, and failed only on stale pending rows and the record of
-run 13), pin slew and static IR drop (1.43% on VDD, 1.05% on VSS) were met,
-port skew held (43.1 ps), and func SS setup missed by 22.2 ps on 5 endpoints
-(run 14: 58.5 ps on 29) and clock slew at TT by 80.6 ps on 5 pins. Clock trunk wire below M5
-still misses (7,477 segments). Each open item is in signoff/pending with its
-best figure.
+![Clock trees of run 16: trunk nets, leaf nets, buffers and clock gates](runs/clock_run16.png)
+
+**Status: not signed off.** In run 16, func setup at SS missed by 13.3 ps
+on 4 of 55,235 endpoints, and port skew missed on one port register
+(`kc_aux[44]`, 66.7 ps at SS and 58.8 ps at TT against 55.6 ps). Hold was
+met in both modes at every corner (worst +5.0 ps at SS), as were clock slew
+(42.4 ps at TT against 60 ps), pin slew, static IR drop (1.43%, 10.0 mV, on
+VDD and 1.05%, 7.36 mV, on VSS), routing, DRC and LVS. The own rule check
+still misses on clock trunk wire below M5 (7,911 segments); the other own
+checks and both view checks passed. Each open item is in signoff/pending
+with its best figure and cause.
+
+Run 17 (runs/17_trunk_spacing.rst) tried three flow changes that came after
+the release, stage by stage on run 15's databases: trunk pin spacing before
+global routing (trunk nets with pins within two GCells fell from 2,020 to
+45), a split of clock leaves that are slow through their wires, and the
+sizing of slow clock gates in the ECO round. None has been through detailed
+routing or sign-off.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -46,56 +47,42 @@ outline. No RTL has changed since.
 
 ## Targets
 
-Each row gives the figure of the latest run that measured it. Run 13 is the
-latest whole run (`make signoff` from a clean checkout of `ae179ac`); run 14
-is a stage-by-stage trial on `b1dcb18`, judged with `signoff run --only`; run
-15 is a stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on
-its database; the CI run is `.ci/run` from a clean clone of `771a8f4`.
+Each row gives the figure of the latest run that measured it. Run 16 is the
+release run (`make signoff` from a clean checkout of `654dfd2`); run 15 is a
+stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on its
+database, and run 13 the whole run before it (`ae179ac`). Older figures are
+in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency | at most 7 cycles | 6 cycles | CI run, bench `workload` |
-| feedthrough latency | exactly 2 cycles | 2 cycles | CI run, bench `workload` |
-| translations per cycle on hits | at least 1.0 | 1.0 | CI run, bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | met: func SS setup +0.5 ps, TT +131.4 ps, FF +187.5 ps; hold SS +21.9 ps, TT +12.4 ps, FF +2.9 ps; scan_shift setup at least +4,443.2 ps, hold as func | run 13, whole `signoff run` |
-| | | missed: SS setup -58.5 ps on 29 of 55,235 endpoints in func (`link_b_slot[2]`), hold met | run 14, `signoff run --only slack` |
-| | | missed: func SS setup -22.2 ps on 5 of 55,235 endpoints (`u_park.ready_count[1]` to an SRAM read enable); TT +151.8 ps, FF +228.5 ps; hold SS +24.2 ps, TT +14.0 ps, FF +5.3 ps; scan_shift setup at least +3,184.0 ps, hold as func | run 15, `signoff run` |
-| SLVT share | at most 32% of cells | 7.4% (8,397 of 113,927 cells) | run 13, `check_vt.py` |
-| | | 7.1% (8,319 of 116,507 cells) | run 14, `check_vt.py` |
-| | | 7.1% (8,451 of 119,029 cells) | run 15, `check_vt.py` |
-| static IR drop | at most 2% per rail | passed; the per-rail figures were not copied into the records | run 13, whole `signoff run` |
-| | | 1.43% (10.0 mV) on VDD, 1.05% (7.35 mV) on VSS, worst in the macro row, on the same grid | run 10, whole `signoff run` |
-| | | passed: 1.43% (10.0 mV) on VDD, 1.05% (7.37 mV) on VSS (the sign-off IR tool's logs) | run 15, `signoff run` (ir) |
-| clock slew at TT | at most 60 ps at every clock pin | missed: 113.7 ps, 7 of 26,095 pins over | run 13, whole `signoff run` |
-| | | missed: 172.6 ps, 6 of 26,095 pins over, on leaves that the ECO round's routing left with shorts | run 14, `signoff run --only clocks` |
-| | | missed: 80.6 ps, 5 of 26,095 pins over (`kc_aux[21]`) | run 15, `signoff run` |
-| port skew at every corner | within 55.6 ps of the register mean | missed: 56.9 ps at SS on `clk`, 33 of 4,848 port registers | run 13, whole `signoff run` |
-| | | met: 41.9 ps at SS | run 14, `signoff run --only clocks` |
+| hit latency | at most 7 cycles | 6 cycles | run 16, bench `workload` |
+| feedthrough latency | exactly 2 cycles | 2 cycles | run 16, bench `workload` |
+| translations per cycle on hits | at least 1.0 | 1.0 | run 16, bench `workload` |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -13.3 ps on 4 of 55,235 endpoints (`held_head_port` to the read address of `u_order.g_bank[2]`); TT +163.8 ps, FF +233.3 ps; hold SS +5.0 ps, TT +7.3 ps, FF +5.6 ps; scan_shift setup +3,121.3, +4,409.6 and +4,675.9 ps, hold as func | run 16, `signoff run` |
+| | | missed: func SS setup -22.2 ps on 5 endpoints; hold met (FF +5.3 ps) | run 15, `signoff run` |
+| | | met: func SS setup +0.5 ps, FF hold +2.9 ps | run 13, `signoff run` |
+| SLVT share | at most 32% of cells | 7.3% (8,782 of 120,713 cells) | run 16, `check_vt.py` |
+| static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.36 mV) on VSS | run 16, `signoff run` (ir) |
+| clock slew at TT | at most 60 ps at every clock pin | met: 42.4 ps | run 16, `signoff run` (clocks) |
+| | | missed: 80.6 ps on 5 of 26,095 pins (`kc_aux[21]`) | run 15, `signoff run` |
+| port skew at every corner | within 55.6 ps of the register mean | missed: 66.7 ps at SS and 58.8 ps at TT on `clk`, 1 of 4,848 port registers (`kc_aux[44]`) | run 16, `signoff run` (clocks) |
 | | | met: 43.1 ps at SS | run 15, `signoff run` |
-| pin slew | at most 0.32 ns | missed: 0.348 ns, 6 pins at SS, 1 at TT | run 13, whole `signoff run` |
-| | | missed: 0.448 ns, 14 pins at SS, 11 at TT, 10 at FF | run 14, `signoff run --only electrical` |
-| | | met at every corner in both modes | run 15, `signoff run` (electrical) |
-| clock trunk wire below M5 | zero | missed: 7,699 segments, 4,157.0 um on M2 to M4 | run 13, `check_rules.py` |
-| | | missed: 7,383 segments, 3,973.4 um | run 14, `check_rules.py` |
-| | | missed: 7,477 segments, 3,144.4 um | run 15, `check_rules.py` |
-| Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 14 and run 15, `check-timing-model` after the fix to the flat session |
-| abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 14 and run 15, `make views` (`check-abstract`) |
-| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 13 and run 14, `check_rules.py` |
-| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 14, `check_rules.py` |
-| global route with no overflow before detailed routing | zero | 0 | run 13 and run 14 |
-| detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 13, whole `signoff run` |
-| | | missed: 1,293 markers after the ECO round's routing (0 before the round) | run 14 |
-| | | 0 markers after the ECO round's routing; routing, DRC and LVS checks pass | run 15, `signoff run` |
-| outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 13, whole `signoff run` |
-| coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | CI run |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | CI run |
-| power | reported | 124.6 mW on the sign-off workload | run 13, whole `signoff run` |
-| | | 124.6 mW | run 15, `signoff run` |
-| cells | about 50,000 (estimate) | 96,368 synthesised, 113,927 in the final database | run 13, whole `signoff run` |
-| | | 96,539 synthesised (repeatable synthesis), 116,507 in the final database | run 14 |
-| | | 96,539 synthesised, 119,029 in the final database (2,241 fan-out buffers from repair) | run 15 |
+| pin slew | at most 0.32 ns | met at every corner in both modes | run 16, `signoff run` (electrical) |
+| clock trunk wire below M5 | zero | missed: 7,911 segments, 3,605.0 um on M2 to M4 | run 16, `check_rules.py` |
+| | | missed: 7,477 segments, 3,144.4 um (best) | run 15, `check_rules.py` |
+| Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 16, `check-timing-model` |
+| abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 16, `check-abstract` |
+| block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 16, `check_rules.py` |
+| one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 16, `check_rules.py` |
+| global route with no overflow before detailed routing | zero | 0 | run 16 |
+| detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 16, `signoff run` |
+| outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 16, `signoff run` (goals) |
+| coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | run 16, `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 16, `signoff run` |
+| power | reported | 124.5 mW on the sign-off workload | run 16, `signoff run` |
+| cells | about 50,000 (estimate) | 96,646 synthesised, 120,847 in the final database | run 16, `signoff run` |
 
-One mutant survives the bench in the whole sign-off runs of runs 06, 07 and 10: bit 4 of
+One mutant survives the bench in the whole sign-off runs of runs 06, 07, 10 and 16: bit 4 of
 the reset constant of the arbiter's hole register inverted
 (`rtl/mtt_arbiter.sv` line 344). No test can catch it, by this reading of
 the RTL: the register is read only through `sweeping || hole[0]`, the same
@@ -166,15 +153,16 @@ flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 CI runs `.ci/run`, which checks the installed tools and calls `make test`.
 `make test` runs its steps with `make -j 4 -k`: the function checks (six
 threads) beside synthesis and global placement (eight threads), so that one
-run shows every failure. A run of it from a clean clone of commit `c8d1a5f`
-with an empty `HOME` took 1,477 s (25 minutes), with the hand-off views of
-run 14 (four threads) beside it: synthesis 289 s, floorplan about 110 s,
-global placement 975 s, then the early sign-off run and the floorplan checks,
-and the function checks (388 s) entirely beside synthesis and placement. An
-earlier run from `771a8f4`, beside an eight-thread place-and-route job, took
-2,024 s, and a run from `d53f152`, beside run 15's six-thread ECO routing,
-1,940 s. All are inside the 180-minute limit and above the 20-minute aim,
-because global placement of about 97,000 cells dominates.
+run shows every failure. The latest CI run, on commit `654dfd2` (release
+1.0), passed in 1,675 s (28 minutes). A run from a clean clone of `c8d1a5f`
+with an empty `HOME` took 1,477 s beside the hand-off views of run 14:
+synthesis 289 s, floorplan about 110 s, global placement 975 s, then the
+early sign-off run and the floorplan checks, with the function checks
+(388 s) entirely beside synthesis and placement. Runs beside an eight-thread
+place-and-route job took up to 2,024 s. All are inside the 180-minute limit
+and above the 20-minute aim, because global placement of about 97,000
+cells, routability-driven (in run 15, 1,051 of its 1,409 iterations), sets
+the length.
 
 `build/` holds every generated file. Set `THREADS` to pin the thread count of
 each tool.
