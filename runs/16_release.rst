@@ -4,7 +4,9 @@ Run 16: release 1.0, a clean rebuild of 654dfd2
 Run 16 is ``make signoff THREADS=8 RECORD=--record`` in a clean clone of
 commit ``654dfd2``, with an empty ``HOME``. It rebuilt every stage from the
 RTL, ran the whole ``signoff run`` with ``--record``, then the own checks and
-the hand-off views. It is the run of release 1.0.
+the hand-off views, in 19,931 s (5 h 32 min). Make ended with status 2: the
+sign-off command ended with 0 (``SIGNOFF OPEN``), and the own checks with 2,
+on ``check-rules`` alone. It is the run of release 1.0.
 
 To fit the session, the own checks and ``make views`` were also started by
 hand in the same clone and build folder, with the same targets and thread
@@ -122,9 +124,10 @@ Own checks and hand-off views
   closer than one site: 0.
 - ``scan-sim``: pass, 16 chains shifted in Verilator on the final netlist.
 - ``reset-sim``: pass.
-- ``check-flat-timing``: in the run started by hand it failed because the
-  sign-off run had not yet written its report; ``make signoff`` runs it
-  again after the command.
+- ``check-flat-timing``: pass, 12 figures agree within 10 ps (0.0 ps at
+  every mode and corner), in ``make signoff``'s own pass after the command.
+  In the pass started by hand it had failed, since the sign-off run had not
+  yet written its report.
 - ``make views``: ``check-abstract`` passed (1,300 reserved tracks open,
   2,323 pin order rows matched) and ``check-timing-model`` passed (7,808
   arcs a corner, largest difference 0.00 ps at SS, TT and FF).
