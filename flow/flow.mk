@@ -77,7 +77,7 @@ PDN_VARS := M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M8_STRAP_PITCH M9_STRAP
 PLACE_VARS := TIE_LO TIE_HI PLACE_DONT_USE_CELLS PLACE_DENSITY TAP_DISTANCE SETUP_MARGIN_PS MACRO_LIBS
 CTS_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SLEW_PS CTS_LEAF_REACH_UM CTS_SPLIT_BUFFER CTS_MACRO_BUFFER CTS_MACRO_LEAD_PS CTS_MACRO_TOLERANCE_PS CTS_MACRO_BRANCHES CTS_MACRO_BRANCH_BUFFER CTS_PORT_WINDOW_PS CTS_PORT_DELAY_BUFFER
 REPAIR_VARS := SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PERCENT MAX_FANOUT
-GRT_VARS := TRUNK_PIN_SPACING_UM GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS SLEW_MARGIN_PERCENT MAX_FANOUT
+GRT_VARS := TRUNK_PIN_SPACING_UM TRUNK_STRAP_CLEARANCE_UM GRT_ADJUSTMENT GRT_ITERATIONS GRT_SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS SLEW_MARGIN_PERCENT MAX_FANOUT
 ECO_VARS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR ECO_SLEW_MARGIN_PERCENT ECO_CLOCK_SLEW_PS ECO_LEAF_SPLIT_BUFFER ECO_PORT_WINDOW_PS CTS_PORT_DELAY_BUFFER
 ROUTE_VARS := ROUTE_END_ITERATION
 FINAL_VARS := FILL_CELLS GDS_FILES KLAYOUT_TECH
@@ -110,7 +110,7 @@ $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE $(LIB_TARGETS)
 	$(call stamp,flow/eco.tcl flow/clock_tune.tcl flow/eco_setup.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(ECO_VARS))
 $(FLOW_DIR)/5_4_reroute.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE $(LIB_TARGETS)
-	$(call stamp,flow/reroute.tcl flow/eco_setup.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(ROUTE_VARS))
+	$(call stamp,flow/reroute.tcl flow/eco_setup.tcl flow/extract.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(ROUTE_VARS) REROUTE_ATTEMPTS)
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_4_reroute.odb FORCE
 	$(call stamp,flow/final.tcl flow/stream.py $<,$(FINAL_VARS))
 
@@ -141,14 +141,16 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	  || { tail -n 30 $(LOGS)/6_final.log; exit 1; }; \
 	  echo "flow: 6_final took $$(( $$(date +%s) - start )) s"
 
-# Route the ECO's nets, in a new session for each pin that loses its access point (flow/reroute.tcl)
+# Route the ECO's nets, in a new session for each pin that loses its access point (flow/reroute.tcl); the
+# last of REROUTE_ATTEMPTS routes every signal net again from its guides, with the routing stage's threads
 $(FLOW_DIR)/5_4_reroute.odb: $(FLOW_DIR)/5_4_reroute.stamp
 	@echo "flow: 5_4_reroute"
 	@rm -f $(FLOW_DIR)/5_4_reroute_pins.txt; start=$$(date +%s); attempt=1; \
 	  while true; do \
-	    $(OPENROAD_STAGE) flow/reroute.tcl > $(LOGS)/5_4_reroute.log 2>&1 && break; \
+	    if [ $$attempt -ge $(REROUTE_ATTEMPTS) ]; then all=1; threads=$(ROUTE_THREADS); else all=0; threads=$(ECO_THREADS); fi; \
+	    REROUTE_ALL=$$all openroad -no_init -no_splash -exit -threads $$threads flow/reroute.tcl > $(LOGS)/5_4_reroute.log 2>&1 && break; \
 	    cp $(LOGS)/5_4_reroute.log $(LOGS)/5_4_reroute_attempt$$attempt.log; \
-	    if ! grep -q "^flow: retry:" $(LOGS)/5_4_reroute.log || [ $$attempt -ge 4 ]; then tail -n 30 $(LOGS)/5_4_reroute.log; exit 1; fi; \
+	    if ! grep -q "^flow: retry:" $(LOGS)/5_4_reroute.log || [ $$attempt -ge $(REROUTE_ATTEMPTS) ]; then tail -n 30 $(LOGS)/5_4_reroute.log; exit 1; fi; \
 	    grep "^flow: retry:" $(LOGS)/5_4_reroute.log; attempt=$$((attempt + 1)); \
 	  done; \
 	  echo "flow: 5_4_reroute took $$(( $$(date +%s) - start )) s in $$attempt attempts"

@@ -34,6 +34,20 @@ if {[file exists $retry_file]} {
     }
     close $handle
 }
+# The last attempt routes every signal net again from its global-route guides, so that no wire of an earlier
+# route is left to hold a pin without an access point (run 18: three attempts each met a new pin, on nets
+# that the ECO round had not touched, 30 to 37 um from the nearest cell that it changed)
+if {[info exists ::env(REROUTE_ALL)] && $::env(REROUTE_ALL)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "flow: last attempt, the wires of all $destroyed routed signal nets destroyed; their guides are kept"
+    incr open $destroyed
+}
 if {$open} {
     utl::teeStringBegin
     set failed [catch {detailed_route -droute_end_iter $::env(ROUTE_END_ITERATION) \

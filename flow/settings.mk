@@ -107,6 +107,7 @@ export ECO_PORT_WINDOW_PS = 50
 # on them, in single GCells along the macro row's upper edge.
 # Global routing's GCells are 0.57 um wide, so trunk pins 2 um apart have two GCells of M5 and M6 between them.
 export TRUNK_PIN_SPACING_UM = 2.0
+export TRUNK_STRAP_CLEARANCE_UM = 0.3
 export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.0 M6 0.0 M7 0.1
 # Each round of congestion iterations took about a minute at this size. Run 10 stopped after 3 rounds
 # with its overflow left to detailed routing.
@@ -115,6 +116,9 @@ export GRT_SETUP_MARGIN_PS = 20
 export GRT_HOLD_MARGIN_PS = 15
 # Detailed routing stops after twelve passes; what it leaves is reported and taken up by the ECO stage.
 export ROUTE_END_ITERATION = 12
+# Sessions of the ECO routing; the last routes every signal net again. Run 18 needed four of the earlier kind,
+# so the whole route comes only after those four.
+export REROUTE_ATTEMPTS = 5
 
 # Finish
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
