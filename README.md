@@ -35,10 +35,17 @@ with its best figure and cause.
 
 Run 17 (runs/17_trunk_spacing.rst) tried three flow changes that came after
 the release, stage by stage on run 15's databases: trunk pin spacing before
-global routing (trunk nets with pins within two GCells fell from 2,020 to
-45), a split of clock leaves that are slow through their wires, and the
-sizing of slow clock gates in the ECO round. None has been through detailed
-routing or sign-off.
+global routing, a split of clock leaves that are slow through their wires,
+and the sizing of slow clock gates in the ECO round. Run 18
+(runs/18_whole_run.rst) took them through a whole run of `6369970`. Trunk
+wire below M5 fell to 3,501 segments (run 16: 7,911), but the spacing
+lengthened every clock gate's output net, the ECO round stepped up 146 gates
+and routed 1,427 nets again, and its incremental global route took two of
+them round the die (SS setup -1,090.7 ps on the flow's extraction). The
+sign-off run was stopped, so run 18 has no sign-off record. The flow since
+run 18 keeps trunk pins clear of the M5 straps (2,468 segments after
+detailed routing in a stage trial, against run 18's 2,782) and routes every
+net again in a fifth ECO routing attempt, which has not run yet.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -50,8 +57,9 @@ outline. No RTL has changed since.
 Each row gives the figure of the latest run that measured it. Run 16 is the
 release run (`make signoff` from a clean checkout of `654dfd2`); run 15 is a
 stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on its
-database, and run 13 the whole run before it (`ae179ac`). Older figures are
-in runs/.
+database, and run 13 the whole run before it (`ae179ac`). Run 18, a whole
+run of `6369970` stopped in sign-off, gives the trunk wire row only, since
+its ECO round broke timing. Older figures are in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +76,7 @@ in runs/.
 | port skew at every corner | within 55.6 ps of the register mean | missed: 66.7 ps at SS and 58.8 ps at TT on `clk`, 1 of 4,848 port registers (`kc_aux[44]`) | run 16, `signoff run` (clocks) |
 | | | met: 43.1 ps at SS | run 15, `signoff run` |
 | pin slew | at most 0.32 ns | met at every corner in both modes | run 16, `signoff run` (electrical) |
-| clock trunk wire below M5 | zero | missed: 7,911 segments, 3,605.0 um on M2 to M4 | run 16, `check_rules.py` |
+| clock trunk wire below M5 | zero | missed: 3,501 segments, 2,486.3 um on M2 to M4 (run 16, release 1.0: 7,911) | run 18, `check_rules.py` on the final database |
 | | | missed: 7,477 segments, 3,144.4 um (best) | run 15, `check_rules.py` |
 | Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 16, `check-timing-model` |
 | abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 16, `check-abstract` |
