@@ -34,7 +34,6 @@ if {$::env(ECO_REPAIR)} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    global_route -start_incremental
 
     # Mend the clock leaves on the routed parasitics
     # One round each, measured on the extraction: slow leaves are split or step up a size, and port registers
@@ -163,7 +162,58 @@ if {$::env(ECO_REPAIR)} {
         }
     }
     puts "flow: [dict size $touched] nets to route again"
-    global_route -end_incremental
+    # Route the nets without wires globally, with the layer adjustments and iterations of the global-route stage
+    # Incremental global routing, started in this session on a database routed in another, sent two nets of
+    # run 18's round around the die (744.0 and 745.2 um of guides for 21.0 and 25.0 um of half-perimeter, on
+    # M2 for the most part), which cost 1,036 ps of setup at SS. On the same database and nets, a plain global
+    # route in a new session gave those two nets their straight guides, left the guides of every routed net
+    # as they were, and its worst net had 5.8 times its half-perimeter plus two GCells of guides.
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+        -congestion_report_file $reports/5_3_eco_congestion.rpt
+    # Report the nets whose guides run furthest beyond their pins' half-perimeter
+    set detours {}
+    dict for {name net} $touched {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set length 0.0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {$length + double(max([$box dx], [$box dy])) / $dbu}]
+        }
+        lappend detours [list [expr {$length / ($hpwl + 2.0)}] $length $hpwl $name]
+    }
+    set detours [lsort -real -decreasing -index 0 $detours]
+    set far 0
+    foreach detour $detours {
+        if {[lindex $detour 0] > 3.0} {
+            incr far
+        }
+    }
+    puts "flow: $far of [llength $detours] ECO nets have guides over 3 times their half-perimeter plus 2 um"
+    foreach detour [lrange $detours 0 4] {
+        puts [format "flow: guides %.1f um for %.1f um of half-perimeter on %s" {*}[lrange $detour 1 3]]
+    }
     global_connect
 }
 

@@ -1,5 +1,5 @@
 # Chital-MTT global route
-read_db $::env(FLOW_DIR)/4_3_repair.odb
+read_db $::env(FLOW_DIR)/5_0_space.odb
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
@@ -22,34 +22,6 @@ set ::clock_tree_built 1
 set ::scan_ports_free 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
-
-# Keep the trunk rule on the trunks above the clock gates
-# Below a gate the trunks are a few microns long, and double spacing there only takes tracks
-# from the crowded channels between the macros.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            $net setNonDefaultRule NULL
-            incr cleared
-            break
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            break
-        }
-        set driver [[$input getNet] getFirstOutput]
-    }
-}
-puts "flow: trunk rule taken off $cleared nets below clock gates"
-
-# Space the pins of each clock trunk net apart
-source flow/trunk_spacing.tcl
 
 # Hold the clock tree's cells in place through this stage
 # Legalising after each repair moved clock buffers and gates, and incremental global routing then routed their

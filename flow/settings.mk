@@ -108,6 +108,9 @@ export ECO_PORT_WINDOW_PS = 50
 # Global routing's GCells are 0.57 um wide, so trunk pins 2 um apart have two GCells of M5 and M6 between them.
 export TRUNK_PIN_SPACING_UM = 2.0
 export TRUNK_STRAP_CLEARANCE_UM = 0.3
+# Clock gates step up at global route until their output slew at SS on the placement estimate is within this;
+# the routed slew of ICGx1 gates was a median 1.06 times the estimate, so this keeps them under ECO_CLOCK_SLEW_PS.
+export GRT_GATE_SLEW_PS = 45
 export GRT_ADJUSTMENT = M2 0.3 M3 0.25 M4 0.2 M5 0.0 M6 0.0 M7 0.1
 # Each round of congestion iterations took about a minute at this size. Run 10 stopped after 3 rounds
 # with its overflow left to detailed routing.
