@@ -20,6 +20,22 @@ if {$::env(ECO_REPAIR)} {
     # kit's three flavours of a cell differ only in the name and the threshold-voltage layer), so its nets keep
     # their routed wires and parasitics. In run 15 the round dropped the wires of every resized cell's nets,
     # timed them on the placement estimate, and read a 121 um net 43 ps faster than its routing.
+    # The net on each pin of a cell
+    proc connections {inst} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        return $pins
+    }
+    # A cell whose pins changed nets, as the repair's pin swaps do, leaves the routed wires of those nets on
+    # the wrong pins: in a stage trial after run 18 the setup repair swapped the B and C inputs of an
+    # OA211x2, and detailed routing of the ECO's nets stopped on both nets (DRT-0206, a pin not reached)
+    proc same_connections {before inst} {
+        set name [$inst getName]
+        return [expr {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [connections $inst]}]
+    }
     proc same_footprint {before inst} {
         set name [$inst getName]
         if {![dict exists $before $name]} {
@@ -32,7 +48,7 @@ if {$::env(ECO_REPAIR)} {
     }
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [connections $inst]]
     }
 
     # Mend the clock leaves on the routed parasitics
@@ -135,11 +151,30 @@ if {$::env(ECO_REPAIR)} {
     }
     check_placement
 
-    # Drop the wires of every net on a new, moved or re-footprinted cell
+    # Drop the wires of every net on a new, moved or re-footprinted cell, and of each pin that changed nets
     set touched [dict create]
+    set reconnected 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[same_footprint $before $inst]} {
+            # Of a cell that kept its place and footprint, only the nets of pins that changed nets
+            if {![same_connections $before $inst]} {
+                foreach {pin old} [lindex [dict get $before $name] 2] {new now} [connections $inst] {
+                    if {$old eq $now} {
+                        continue
+                    }
+                    incr reconnected
+                    foreach changed [list $old $now] {
+                        if {$changed eq ""} {
+                            continue
+                        }
+                        set net [$block findNet $changed]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            dict set touched $changed $net
+                        }
+                    }
+                }
+            }
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -161,6 +196,7 @@ if {$::env(ECO_REPAIR)} {
             odb::dbWire_destroy $wire
         }
     }
+    puts "flow: $reconnected pins of cells that kept their place changed nets"
     puts "flow: [dict size $touched] nets to route again"
     # Route the nets without wires globally, with the layer adjustments and iterations of the global-route stage
     # Incremental global routing, started in this session on a database routed in another, sent two nets of
