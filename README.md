@@ -43,9 +43,25 @@ lengthened every clock gate's output net, the ECO round stepped up 146 gates
 and routed 1,427 nets again, and its incremental global route took two of
 them round the die (SS setup -1,090.7 ps on the flow's extraction). The
 sign-off run was stopped, so run 18 has no sign-off record. The flow since
-run 18 keeps trunk pins clear of the M5 straps (2,468 segments after
-detailed routing in a stage trial, against run 18's 2,782) and routes every
-net again in a fifth ECO routing attempt, which has not run yet.
+run 18 keeps trunk pins clear of the M5 straps and routes every net again in
+a fifth ECO routing attempt, which has not run yet.
+
+Run 19 (runs/19_gate_sizing.rst) is a stage trial from run 18's repaired
+database. The flow now steps up the clock gates after trunk spacing and
+before global routing (1,180 of 1,193 gates, nearly all to `ICGx2`). It
+also gives the ECO round's nets a plain global route, and reroutes every
+net on a pin that changed nets. The ECO round then stepped up 3 gates
+(run 18: 146), and no net was routed round the die. The trial reached the
+final database. Trunk wire below M5 fell to 2,724 segments, the best
+figure so far. The trial was judged by a `signoff run --only` of the timing,
+routing and deck checks, not by a whole run:
+- setup at SS missed by 26.8 ps on 17 endpoints; hold was met (+3.0 ps at
+  FF);
+- clock slew passed;
+- port skew missed by 0.6 ps at SS on `kc_aux[44]` alone;
+- pin slew missed on 4 long nets that the ECO round had buffered on
+  wire-load estimates (worst 0.434 ns);
+- parasitics, DRC and LVS passed.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -57,32 +73,41 @@ outline. No RTL has changed since.
 Each row gives the figure of the latest run that measured it. Run 16 is the
 release run (`make signoff` from a clean checkout of `654dfd2`); run 15 is a
 stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on its
-database, and run 13 the whole run before it (`ae179ac`). Run 18, a whole
-run of `6369970` stopped in sign-off, gives the trunk wire row only, since
-its ECO round broke timing. Older figures are in runs/.
+database, and run 13 the whole run before it (`ae179ac`). Run 18 was a whole
+run of `6369970`, stopped in sign-off because its ECO round broke timing.
+It gives the best whole-run trunk wire figure. Run 19, a stage trial from
+run 18's repaired database judged by `signoff run --only`, gives the rows of
+the checks that it ran. Older
+figures are in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency | at most 7 cycles | 6 cycles | run 16, bench `workload` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | run 16, bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | run 16, bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -13.3 ps on 4 of 55,235 endpoints (`held_head_port` to the read address of `u_order.g_bank[2]`); TT +163.8 ps, FF +233.3 ps; hold SS +5.0 ps, TT +7.3 ps, FF +5.6 ps; scan_shift setup +3,121.3, +4,409.6 and +4,675.9 ps, hold as func | run 16, `signoff run` |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -26.8 ps on 17 of 55,235 endpoints (`u_replay.note_stop_hit` to the port register `kc_request[35]`); TT +149.3 ps, FF +220.1 ps; hold SS +24.0 ps, TT +10.7 ps, FF +3.0 ps; scan_shift setup +3,223.7, +4,475.5 and +4,673.8 ps, hold as func | run 19 (stage trial), `signoff run --only` |
+| | | missed: func SS setup -13.3 ps on 4 of 55,235 endpoints (`held_head_port` to the read address of `u_order.g_bank[2]`); TT +163.8 ps, FF +233.3 ps; hold SS +5.0 ps, TT +7.3 ps, FF +5.6 ps; scan_shift setup +3,121.3, +4,409.6 and +4,675.9 ps, hold as func | run 16, `signoff run` |
 | | | missed: func SS setup -22.2 ps on 5 endpoints; hold met (FF +5.3 ps) | run 15, `signoff run` |
 | | | met: func SS setup +0.5 ps, FF hold +2.9 ps | run 13, `signoff run` |
-| SLVT share | at most 32% of cells | 7.3% (8,782 of 120,713 cells) | run 16, `check_vt.py` |
+| SLVT share | at most 32% of cells | 7.2% (8,796 of 121,689 cells) | run 19 (stage trial), `check_vt.py` |
+| | | 7.3% (8,782 of 120,713 cells) | run 16, `check_vt.py` |
 | static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.36 mV) on VSS | run 16, `signoff run` (ir) |
-| clock slew at TT | at most 60 ps at every clock pin | met: 42.4 ps | run 16, `signoff run` (clocks) |
+| clock slew at TT | at most 60 ps at every clock pin | met | run 19 (stage trial), `signoff run --only` (clocks) |
+| | | met: 42.4 ps | run 16, `signoff run` (clocks) |
 | | | missed: 80.6 ps on 5 of 26,095 pins (`kc_aux[21]`) | run 15, `signoff run` |
-| port skew at every corner | within 55.6 ps of the register mean | missed: 66.7 ps at SS and 58.8 ps at TT on `clk`, 1 of 4,848 port registers (`kc_aux[44]`) | run 16, `signoff run` (clocks) |
+| port skew at every corner | within 55.6 ps of the register mean | missed: 56.2 ps at SS on `clk`, 1 of 4,848 port registers (`kc_aux[44]`); met at TT and FF | run 19 (stage trial), `signoff run --only` (clocks) |
+| | | missed: 66.7 ps at SS and 58.8 ps at TT on `clk`, 1 of 4,848 port registers (`kc_aux[44]`) | run 16, `signoff run` (clocks) |
 | | | met: 43.1 ps at SS | run 15, `signoff run` |
-| pin slew | at most 0.32 ns | met at every corner in both modes | run 16, `signoff run` (electrical) |
-| clock trunk wire below M5 | zero | missed: 3,501 segments, 2,486.3 um on M2 to M4 (run 16, release 1.0: 7,911) | run 18, `check_rules.py` on the final database |
+| pin slew | at most 0.32 ns | missed: 4 pins at SS, worst `cmt_request[88]` D at 0.434 ns (long nets that the ECO round buffered on wire-load estimates) | run 19 (stage trial), `signoff run --only` (electrical) |
+| | | met at every corner in both modes | run 16, `signoff run` (electrical) |
+| clock trunk wire below M5 | zero | missed: 2,724 segments, 2,304.2 um on M2 to M4 (best; run 16, release 1.0: 7,911) | run 19 (stage trial), `check_rules.py` on the final database |
+| | | missed: 3,501 segments, 2,486.3 um (best whole run) | run 18, `check_rules.py` |
 | | | missed: 7,477 segments, 3,144.4 um (best) | run 15, `check_rules.py` |
 | Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 16, `check-timing-model` |
 | abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 16, `check-abstract` |
 | block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 16, `check_rules.py` |
 | one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 16, `check_rules.py` |
-| global route with no overflow before detailed routing | zero | 0 | run 16 |
+| global route with no overflow before detailed routing | zero | 0 | run 19 (stage trial) |
 | detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 16, `signoff run` |
 | outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 16, `signoff run` (goals) |
 | coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | run 16, `signoff run` |
