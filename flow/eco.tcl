@@ -132,6 +132,33 @@ if {$::env(ECO_REPAIR)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PERCENT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization 85
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_utilization 85
+    # Report the slew and capacitance misses left on the round's estimate: routed values on the nets that the
+    # round kept, and the placement estimate on those that it made or changed
+    report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical.txt
+    set file [open $reports/5_3_eco_electrical.txt]
+    set violated [regexp -all {VIOLATED} [read $file]]
+    close $file
+    puts "flow: $violated slew or capacitance misses after the repair, on the round's estimate"
+    report_slack "after the repair, on the round's estimate"
+    # Report the port registers furthest from the register mean on the round's estimate, to be set against
+    # the sign-off's figures on the routed design
+    set ports [port_registers $block]
+    lassign [::clock_arrival::measure clk] name pins means
+    set offsets {}
+    dict for {pin corners} $pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![dict exists $ports [$inst getName]]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            lappend offsets [list [expr {($time - [dict get $means $corner]) * 1e12}] $corner [$inst getName]]
+        }
+    }
+    set offsets [lsort -real -index 0 $offsets]
+    foreach offset [concat [lrange $offsets 0 2] [lrange $offsets end-4 end]] {
+        puts [format "flow: port register %s at %s %+.1f ps from the register mean, on the round's estimate" \
+            [lindex $offset 2] [lindex $offset 1] [lindex $offset 0]]
+    }
     # Legalise only new and re-footprinted cells: every unchanged cell, and every cell that changed only its
     # threshold voltage, is locked, so that no routed cell moves under
     # the wires that stay. In the first trial, legalising everything moved cells by 6,029 um in all, and the

@@ -29,6 +29,14 @@ proc extract {name} {
     set ::env(EXTRACT_SPEF) $::env(FLOW_DIR)/$name.spef
     exec openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) flow/extract.tcl \
         > $::env(FLOW_DIR)/logs/${name}_extract.log 2>@1
+    # Estimate every net on the placement first and read the routed parasitics over the estimate: each net
+    # in the extraction keeps its routed values, and each net that the round's repair makes or changes is
+    # estimated again on the placement. Read alone, the extraction leaves such nets with no wire at all: on a
+    # small routed block, after insert_buffer, both the new net and the shortened one read 0 fF of wire
+    # capacitance, while the estimate first gave them 0.060 and 0.110 fF and left the other 411 nets on their
+    # routed values. In run 19 the round judged its slew and hold buffers on such bare nets, and a BUFx2 that
+    # it put near the driver of a 200 um net read 0.434 ns at the far pin once routed.
+    estimate_parasitics -placement
     read_spef -corner ss $::env(FLOW_DIR)/$name.spef
     read_spef -corner ff $::env(FLOW_DIR)/$name.spef
 }
