@@ -104,7 +104,7 @@ $(FLOW_DIR)/4_2_scan.stamp: $(FLOW_DIR)/4_1_cts.odb FORCE $(LIB_TARGETS)
 $(FLOW_DIR)/4_3_repair.stamp: $(FLOW_DIR)/4_2_scan.odb FORCE $(LIB_TARGETS)
 	$(call stamp,flow/repair.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(REPAIR_VARS))
 $(FLOW_DIR)/5_0_space.stamp: $(FLOW_DIR)/4_3_repair.odb FORCE $(LIB_TARGETS)
-	$(call stamp,flow/space.tcl flow/trunk_spacing.tcl flow/clock_tune.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(GRT_VARS))
+	$(call stamp,flow/space.tcl flow/trunk_spacing.tcl flow/clock_tune.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(GRT_VARS) CTS_PORT_WINDOW_PS CTS_PORT_DELAY_BUFFER)
 $(FLOW_DIR)/5_1_grt.stamp: $(FLOW_DIR)/5_0_space.odb FORCE $(LIB_TARGETS)
 	$(call stamp,flow/grt.tcl flow/rules.tcl $(SDC_FUNC) $(SDC_FUNC_SCAN) $<,$(PLACE_VARS) $(GRT_VARS))
 $(FLOW_DIR)/5_2_route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE

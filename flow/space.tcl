@@ -84,7 +84,19 @@ dict for {name master} $stepped {
 }
 puts "flow: [dict size $stepped] clock gates stepped up for output slew over $::env(GRT_GATE_SLEW_PS) ps at SS\
     on the placement estimate ($sizes)"
-if {[dict size $stepped] > 0} {
+
+# Bring the port registers back within the tree stage's window
+# The tree stage balances the port registers on the placement estimate (within CTS_PORT_WINDOW_PS), and
+# the spacing and the sizing above then move their trunks and gates. The ECO rounds of runs 15 and 16, without
+# spacing, found the port registers within 43.0 and 49.4 ps of the register mean on the routed extraction and
+# changed nothing; those of runs 18 and 19, with spacing, found 83.4 and 86.2 ps, delayed 64 early leaves and
+# then inserted 431 and 638 hold buffers on the routed database, most of them on the kc_request registers, where
+# run 19's worst setup path ended (-26.8 ps, with eight of them at its data end). Balanced here, the delayed
+# leaves' hold misses are repaired at global route on its estimate, before detailed routing.
+set balanced [balance_port_registers $block $::env(CTS_PORT_WINDOW_PS) 3 $::env(CTS_PORT_DELAY_BUFFER) \
+    {estimate_parasitics -placement}]
+puts "flow: [llength $balanced] clock nets changed to balance the port registers"
+if {[dict size $stepped] > 0 || [llength $balanced] > 0} {
     detailed_placement
     set pairs [trunk_close_pairs $trunk_nets $spacing]
     set near [strap_cells $movable]
