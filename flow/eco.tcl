@@ -92,8 +92,49 @@ if {$::env(ECO_REPAIR)} {
         puts [format "flow: %s split, %d of %d sinks over %s ps moved to a buffer at (%.2f, %.2f)" [$net getName] \
             [llength $far] [llength $sinks] $::env(ECO_CLOCK_SLEW_PS) {*}$location]
     }
+    # Give the slow far sinks of a clock net above the leaves a repeater
+    # repair_design leaves clock nets alone, and the tree builder drives the levels of a gated tree with one
+    # buffer over a wide area: on run 20's routing, clknet_2_0_0_u_xlate_cache.cmt_clock (a BUFx12f, 16 leaf
+    # buffers over 163 um of half-perimeter, 54.4 fF of wire on M5 and M6) reads 36.0 ps at its driver and
+    # 337.0 ps at its farthest sink at SS, over the pins' 0.32 ns limit. The sinks over ECO_TRUNK_SLEW_PS move to
+    # a buffer halfway between the driver and their centre, which halves the wire that each stage drives.
+    set trunk_split 0
     foreach net [$block getNets] {
-        if {[string match clknet_eco_split_* [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set far {}
+        set worst 0.0
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isSequential]} {
+                continue
+            }
+            set slew [sta::get_property [iterm_pin $iterm] slew_max]
+            if {$slew ne "" && $slew > $::env(ECO_TRUNK_SLEW_PS)} {
+                lappend far [iterm_pin $iterm]
+                set worst [expr {max($worst, $slew)}]
+                lassign [$iterm getAvgXY] found px py
+                set x [expr {$x + $px}]
+                set y [expr {$y + $py}]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        lassign [[$net getFirstOutput] getAvgXY] found dx dy
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {($dx + $x / [llength $far]) / 2.0 / $dbu}] [expr {($dy + $y / [llength $far]) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $::env(ECO_TRUNK_SPLIT_BUFFER) -load_pins $far -location $location \
+            -buffer_name clkbuf_eco_trunk_$trunk_split -net_name clknet_eco_trunk_$trunk_split
+        incr trunk_split
+        puts [format "flow: %s at %.1f ps at its sinks, %d sinks over %s ps moved to a buffer at (%.2f, %.2f)" \
+            [$net getName] $worst [llength $far] $::env(ECO_TRUNK_SLEW_PS) {*}$location]
+    }
+    puts "flow: $trunk_split clock nets above the leaves split for sink slew over $::env(ECO_TRUNK_SLEW_PS) ps"
+    foreach net [$block getNets] {
+        if {[string match clknet_eco_split_* [$net getName]] || [string match clknet_eco_trunk_* [$net getName]]} {
             $net setSigType CLOCK
         }
     }

@@ -99,6 +99,9 @@ export ECO_SLEW_MARGIN_PERCENT = 10
 # Routed clock leaves are held under 55 ps at SS, and port registers within 50 ps of the register mean.
 export ECO_CLOCK_SLEW_PS = 55
 export ECO_LEAF_SPLIT_BUFFER = BUFx4_ASAP7_75t_SL
+# Clock nets above the leaves are split where a sink is over the pins' 0.32 ns slew limit less the ECO's 10% margin
+export ECO_TRUNK_SLEW_PS = 288
+export ECO_TRUNK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_SL
 export ECO_PORT_WINDOW_PS = 50
 
 # Routing
