@@ -683,14 +683,16 @@ M5 and M6 with a non-default rule, and only leaf nets use lower layers.
 
 The registers on port paths must arrive within 5% of the period (55.6 ps)
 of the mean arrival of their clock at every corner, because the port budgets
-count from that mean. The tree holds them there in two steps. After the tree
-is built, each leaf whose port registers arrive more than 35 ps late is
+count from that mean. The tree holds them there in three steps. After the
+tree is built, each leaf whose port registers arrive more than 35 ps late is
 tapped one level higher: under a clock gate the gate itself moves up, past
 the buffer that drives its clock pin, since a gate placed away from its
 registers makes its whole gated tree late. Each leaf whose port registers
-arrive more than 35 ps early gets a ``BUFx4`` in front. The ECO stage
-measures the same registers on the routed extraction and repeats the step
-for any outside a 50 ps window.
+arrive more than 35 ps early gets a ``BUFx4`` in front. After the trunk
+pins are spaced and the clock gates sized, ahead of global routing, the same
+step runs again with the same window, so that hold on the delayed leaves is
+repaired at global route. The ECO stage measures the same registers on the
+routed extraction and repeats the step for any outside a 50 ps window.
 
 In mode ``scan_shift`` the scan enable is held at 1 on the scan flops' ``SE``
 pins, not at the ``scan_en`` port. Held on a clock gate's ``SE`` pin, the

@@ -13,55 +13,44 @@ host-DMA write bus from west to east through two register stages.
 The block is closed flat in ASAP7 at 900 MHz (1.111 ns), with 19 SRAM macros,
 by the project's own Yosys and OpenROAD Tcl flow driven by make.
 
-Release 1.0 is commit `654dfd2`. Its run, run 16 (runs/16_release.rst), was
-`make signoff` from a clean checkout of that commit, and the block is not
-signed off:
+Release 1.0 is commit `654dfd2` (run 16, runs/16_release.rst, `make signoff`
+from a clean checkout of that commit: `SIGNOFF OPEN`, open slack and
+clocks). The latest whole run is run 20 (runs/20_whole_run.rst), `make
+signoff` from a clean checkout of `5de771c`, and the block is not signed
+off: the sign-off command had judged 29 checks, with slack, electrical and
+clocks open, and routing and goals still running, when the run was recorded.
 
-    SIGNOFF OPEN chital_mtt (not signed off): 25 passed; open: slack, clocks
+![Layout of run 20's final database: standard cells, SRAM macros and routing by layer](runs/layout_run20.png)
 
-![Layout of run 16's final database: standard cells, SRAM macros and routing by layer](runs/layout_run16.png)
+![Clock trees of run 20: trunk nets, leaf nets, buffers and clock gates](runs/clock_run20.png)
 
-![Clock trees of run 16: trunk nets, leaf nets, buffers and clock gates](runs/clock_run16.png)
+**Status: not signed off.** In run 20:
+- func setup at SS missed by 46.8 ps on 17 of 55,235 endpoints (the tag
+  macro `u_xlate_cache.g_way[3].u_tag` to `u_xlate_cache.write_tag[3]`);
+  hold was met (worst +1.1 ps at FF);
+- pin slew missed on 4 pins of one clock net above the leaves,
+  `clknet_2_0_0_u_xlate_cache.cmt_clock` (0.337 ns at SS against 0.32 ns);
+  the long data nets of run 19 no longer miss;
+- port skew missed at every corner on 3 of 4,847 port registers
+  (`cmt_key_entry[18]`, 114.5 ps late at SS against 55.55 ps), registers
+  that the flow's own search for port registers does not count, so that
+  neither the tree stage nor the ECO round balanced them; clock slew passed;
+- static IR drop, DRC, LVS and every other check of the command that
+  ended passed (IR 10.0 mV, 1.43%, on VDD and 7.37 mV, 1.05%, on VSS); routing
+  and goals had not ended when the run was recorded;
+- the own rule check still misses on clock trunk wire below M5 (2,253
+  segments, 1,680.5 um, the best figure so far); the other own checks and
+  both view checks passed.
 
-**Status: not signed off.** In run 16, func setup at SS missed by 13.3 ps
-on 4 of 55,235 endpoints, and port skew missed on one port register
-(`kc_aux[44]`, 66.7 ps at SS and 58.8 ps at TT against 55.6 ps). Hold was
-met in both modes at every corner (worst +5.0 ps at SS), as were clock slew
-(42.4 ps at TT against 60 ps), pin slew, static IR drop (1.43%, 10.0 mV, on
-VDD and 1.05%, 7.36 mV, on VSS), routing, DRC and LVS. The own rule check
-still misses on clock trunk wire below M5 (7,911 segments); the other own
-checks and both view checks passed. Each open item is in signoff/pending
-with its best figure and cause.
-
-Run 17 (runs/17_trunk_spacing.rst) tried three flow changes that came after
-the release, stage by stage on run 15's databases: trunk pin spacing before
-global routing, a split of clock leaves that are slow through their wires,
-and the sizing of slow clock gates in the ECO round. Run 18
-(runs/18_whole_run.rst) took them through a whole run of `6369970`. Trunk
-wire below M5 fell to 3,501 segments (run 16: 7,911), but the spacing
-lengthened every clock gate's output net, the ECO round stepped up 146 gates
-and routed 1,427 nets again, and its incremental global route took two of
-them round the die (SS setup -1,090.7 ps on the flow's extraction). The
-sign-off run was stopped, so run 18 has no sign-off record. The flow since
-run 18 keeps trunk pins clear of the M5 straps and routes every net again in
-a fifth ECO routing attempt, which has not run yet.
-
-Run 19 (runs/19_gate_sizing.rst) is a stage trial from run 18's repaired
-database. The flow now steps up the clock gates after trunk spacing and
-before global routing (1,180 of 1,193 gates, nearly all to `ICGx2`). It
-also gives the ECO round's nets a plain global route, and reroutes every
-net on a pin that changed nets. The ECO round then stepped up 3 gates
-(run 18: 146), and no net was routed round the die. The trial reached the
-final database. Trunk wire below M5 fell to 2,724 segments, the best
-figure so far. The trial was judged by a `signoff run --only` of the timing,
-routing and deck checks, not by a whole run:
-- setup at SS missed by 26.8 ps on 17 endpoints; hold was met (+3.0 ps at
-  FF);
-- clock slew passed;
-- port skew missed by 0.6 ps at SS on `kc_aux[44]` alone;
-- pin slew missed on 4 long nets that the ECO round had buffered on
-  wire-load estimates (worst 0.434 ns);
-- parasitics, DRC and LVS passed.
+Each open item is in signoff/pending with its best figure and cause. Runs
+17 to 19 (runs/17 to runs/19) brought trunk pin spacing, clock gate sizing
+before global routing and a plain global route for the ECO round's nets;
+run 20 added an estimate for the nets that the ECO round makes and a second
+port register balance after trunk spacing, which took the ECO round from
+1,349 nets and 638 hold buffers (run 19) to 130 nets and 1 hold buffer.
+Commit `a1969e6`, after run 20, splits clock nets above the leaves whose
+sinks are over the slew limit; it has run only as an ECO stage trial on run
+20's routed database, not through routing or sign-off.
 
 RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
 and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
@@ -70,7 +59,9 @@ outline. No RTL has changed since.
 
 ## Targets
 
-Each row gives the figure of the latest run that measured it. Run 16 is the
+Each row gives the figure of the latest run that measured it. Run 20 is the
+latest whole run (`make signoff` from a clean checkout of `5de771c`; its
+sign-off command had not ended routing and goals when it was recorded). Run 16 is the
 release run (`make signoff` from a clean checkout of `654dfd2`); run 15 is a
 stage-by-stage trial on `d53f152`, judged by a whole `signoff run` on its
 database, and run 13 the whole run before it (`ae179ac`). Run 18 was a whole
@@ -85,29 +76,36 @@ figures are in runs/.
 | hit latency | at most 7 cycles | 6 cycles | run 16, bench `workload` |
 | feedthrough latency | exactly 2 cycles | 2 cycles | run 16, bench `workload` |
 | translations per cycle on hits | at least 1.0 | 1.0 | run 16, bench `workload` |
-| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -26.8 ps on 17 of 55,235 endpoints (`u_replay.note_stop_hit` to the port register `kc_request[35]`); TT +149.3 ps, FF +220.1 ps; hold SS +24.0 ps, TT +10.7 ps, FF +3.0 ps; scan_shift setup +3,223.7, +4,475.5 and +4,673.8 ps, hold as func | run 19 (stage trial), `signoff run --only` |
+| setup and hold in every mode, SS with OCV and FF, routed | met | missed: func SS setup -46.8 ps on 17 of 55,235 endpoints (the tag macro `u_xlate_cache.g_way[3].u_tag` to `u_xlate_cache.write_tag[3]`); TT +141.8 ps, FF +226.8 ps; hold SS +21.0 ps, TT +15.8 ps, FF +1.1 ps; scan_shift setup +3,174.9, +4,480.8 and +4,679.2 ps, hold as func | run 20, `signoff run` |
+| | | missed: func SS setup -26.8 ps on 17 of 55,235 endpoints (`u_replay.note_stop_hit` to the port register `kc_request[35]`); TT +149.3 ps, FF +220.1 ps; hold SS +24.0 ps, TT +10.7 ps, FF +3.0 ps; scan_shift setup +3,223.7, +4,475.5 and +4,673.8 ps, hold as func | run 19 (stage trial), `signoff run --only` |
 | | | missed: func SS setup -13.3 ps on 4 of 55,235 endpoints (`held_head_port` to the read address of `u_order.g_bank[2]`); TT +163.8 ps, FF +233.3 ps; hold SS +5.0 ps, TT +7.3 ps, FF +5.6 ps; scan_shift setup +3,121.3, +4,409.6 and +4,675.9 ps, hold as func | run 16, `signoff run` |
 | | | missed: func SS setup -22.2 ps on 5 endpoints; hold met (FF +5.3 ps) | run 15, `signoff run` |
 | | | met: func SS setup +0.5 ps, FF hold +2.9 ps | run 13, `signoff run` |
-| SLVT share | at most 32% of cells | 7.2% (8,796 of 121,689 cells) | run 19 (stage trial), `check_vt.py` |
+| SLVT share | at most 32% of cells | 7.1% (8,510 of 119,132 cells) | run 20, `check_vt.py` |
+| | | 7.2% (8,796 of 121,689 cells) | run 19 (stage trial), `check_vt.py` |
 | | | 7.3% (8,782 of 120,713 cells) | run 16, `check_vt.py` |
-| static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.36 mV) on VSS | run 16, `signoff run` (ir) |
-| clock slew at TT | at most 60 ps at every clock pin | met | run 19 (stage trial), `signoff run --only` (clocks) |
+| static IR drop | at most 2% per rail | 1.43% (10.0 mV) on VDD, 1.05% (7.37 mV) on VSS | run 20, `signoff run` (ir) |
+| | | 1.43% (10.0 mV) on VDD, 1.05% (7.36 mV) on VSS | run 16, `signoff run` (ir) |
+| clock slew at TT | at most 60 ps at every clock pin | met | run 20, `signoff run` (clocks) |
+| | | met | run 19 (stage trial), `signoff run --only` (clocks) |
 | | | met: 42.4 ps | run 16, `signoff run` (clocks) |
 | | | missed: 80.6 ps on 5 of 26,095 pins (`kc_aux[21]`) | run 15, `signoff run` |
-| port skew at every corner | within 55.6 ps of the register mean | missed: 56.2 ps at SS on `clk`, 1 of 4,848 port registers (`kc_aux[44]`); met at TT and FF | run 19 (stage trial), `signoff run --only` (clocks) |
+| port skew at every corner | within 55.6 ps of the register mean | missed: 114.5 ps at SS, 110.9 ps at TT, 109.0 ps at FF on `clk`, 3 of 4,847 port registers (`cmt_key_entry[18]`, late; outside the flow's search for port registers) | run 20, `signoff run` (clocks) |
+| | | missed: 56.2 ps at SS on `clk`, 1 of 4,848 port registers (`kc_aux[44]`); met at TT and FF | run 19 (stage trial), `signoff run --only` (clocks) |
 | | | missed: 66.7 ps at SS and 58.8 ps at TT on `clk`, 1 of 4,848 port registers (`kc_aux[44]`) | run 16, `signoff run` (clocks) |
 | | | met: 43.1 ps at SS | run 15, `signoff run` |
-| pin slew | at most 0.32 ns | missed: 4 pins at SS, worst `cmt_request[88]` D at 0.434 ns (long nets that the ECO round buffered on wire-load estimates) | run 19 (stage trial), `signoff run --only` (electrical) |
+| pin slew | at most 0.32 ns | missed: 4 pins at SS, 3 at TT and FF, all on the clock net `clknet_2_0_0_u_xlate_cache.cmt_clock` (worst 0.337 ns at SS) | run 20, `signoff run` (electrical) |
+| | | missed: 4 pins at SS, worst `cmt_request[88]` D at 0.434 ns (long nets that the ECO round buffered on wire-load estimates) | run 19 (stage trial), `signoff run --only` (electrical) |
 | | | met at every corner in both modes | run 16, `signoff run` (electrical) |
-| clock trunk wire below M5 | zero | missed: 2,724 segments, 2,304.2 um on M2 to M4 (best; run 16, release 1.0: 7,911) | run 19 (stage trial), `check_rules.py` on the final database |
+| clock trunk wire below M5 | zero | missed: 2,253 segments, 1,680.5 um on M2 to M4 (best) | run 20, `check_rules.py` on the final database |
+| | | missed: 2,724 segments, 2,304.2 um on M2 to M4 (best; run 16, release 1.0: 7,911) | run 19 (stage trial), `check_rules.py` on the final database |
 | | | missed: 3,501 segments, 2,486.3 um (best whole run) | run 18, `check_rules.py` |
 | | | missed: 7,477 segments, 3,144.4 um (best) | run 15, `check_rules.py` |
 | Liberty models against flat nominal timing | within 5 ps on every port arc | met: 7,808 arcs at each corner, largest 0.00 ps at SS, TT and FF, at zero external load (the load axis of the output tables is not compared: flat timing on SPEF leaves a port's `set_load` out) | run 16, `check-timing-model` |
 | abstract: reserved M7 tracks open, pins on their edges and layers | kept | kept: 1,300 tracks open, 2,323 pin order rows matched | run 16, `check-abstract` |
 | block shapes on reserved M7 tracks | zero | 0, and 0 closer than the minimum spacing | run 16, `check_rules.py` |
 | one site of padding on scan flops and cells of four or more inputs | kept | kept: 0 padded cells with a neighbour closer than one site | run 16, `check_rules.py` |
-| global route with no overflow before detailed routing | zero | 0 | run 19 (stage trial) |
+| global route with no overflow before detailed routing | zero | 0 | run 20 |
 | detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 16, `signoff run` |
 | outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 16, `signoff run` (goals) |
 | coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | run 16, `signoff run` |
@@ -186,8 +184,9 @@ flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 CI runs `.ci/run`, which checks the installed tools and calls `make test`.
 `make test` runs its steps with `make -j 4 -k`: the function checks (six
 threads) beside synthesis and global placement (eight threads), so that one
-run shows every failure. The latest CI run, on commit `654dfd2` (release
-1.0), passed in 1,675 s (28 minutes). A run from a clean clone of `c8d1a5f`
+run shows every failure. CI passed on commit `124508f` in 1,741 s, and a
+run of `.ci/run` from a clean clone of `1e4150b` with an empty `HOME` took
+1,872 s (31 minutes) beside the global placement of run 20. A run from a clean clone of `c8d1a5f`
 with an empty `HOME` took 1,477 s beside the hand-off views of run 14:
 synthesis 289 s, floorplan about 110 s, global placement 975 s, then the
 early sign-off run and the floorplan checks, with the function checks
