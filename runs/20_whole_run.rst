@@ -162,10 +162,12 @@ Sign-off
 --------
 
 ``signoff run signoff/chital_mtt.toml -D flow=build/flow -j 12 --record``
-started at the end of the flow. When this record was written, 2 h 7 min into
-the command, it had judged 29 checks; routing and goals had not ended, so
-the run has no verdict line yet. The lines that it had printed for its open
-items::
+started at the end of the flow and took 7,747 s (routing was its last
+check). Its verdict::
+
+    SIGNOFF OPEN chital_mtt (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lines of its open items::
 
     OPEN  electrical   7 of 13 items passed, 1898 s
             fail slew/func/SS: 4 pins over; worst clkbuf_leaf_43_u_xlate_cache.cmt_clock/A 0.3371 ns (at most 0.32), clkbuf_leaf_44_u_xlate_cache.cmt_clock/A 0.3282 ns (at most 0.32)
@@ -178,14 +180,16 @@ items::
             fail port_skew/func/TT/clk: 0.11094 ns (at most 0.05555), cmt_key_entry[18]$_DFF_P_/CLK at 0.4161, mean 0.3052; 3 of 4847 port registers over
             fail port_skew/func/FF/clk: 0.10904 ns (at most 0.05555), cmt_key_entry[18]$_DFF_P_/CLK at 0.3684, mean 0.2593; 3 of 4847 port registers over
     PASS  ir           2 of 2 items passed, 7552 s
+    PASS  routing      6 of 6 items passed, 7747 s
 
 (and the same pin slew misses in mode ``scan_shift``). ``lock`` was not
 applicable in the clone, which holds no copy of the locked limits beside it
 (CI's run compares them); ``rebuilt``, ``frozen`` and ``antenna`` were not
-applicable. Every other check that ended passed: size, structure, bench,
+applicable. Every other check passed: size, structure, bench,
 design, coverage, placement, equivalence, grid, crossings, the gate-level
 bench, mutants, LVS, DRC (1,010 s), RTL, power, parasitics, corners, macros,
-exceptions, constrained, sdc and IR (10.0 mV, 1.43%, on VDD and 7.37 mV, 1.05%, on VSS).
+exceptions, constrained, sdc, IR (10.0 mV, 1.43%, on VDD and 7.37 mV, 1.05%, on VSS), routing and goals. Figures: die 55,325 um2, cell area 19,806 um2,
+96,520 cells synthesised, power 124.9 mW, wire 1.215 m.
 In the clocks check, clock slew passed; port skew missed at every corner.
 
 .. list-table:: Worst slack by mode and corner (the command's timing reports)
@@ -246,8 +250,9 @@ check-rules check-flat-timing scan-sim reset-sim views THREADS=4``):
   1,680.5 um (run 19: 2,724 and 2,304.2 um; run 18: 3,501; run 16: 7,911);
   0 shapes on reserved M7 tracks, 0 too close; 0 padded cells with a
   neighbour closer than one site.
-- ``check-flat-timing``: FAIL, since the sign-off run had not yet written
-  its ``report.json``; ``make signoff`` runs it again after the command.
+- ``check-flat-timing``: FAIL in the run by hand, since the sign-off run had
+  not yet written its ``report.json``; ``make signoff`` was running it
+  again after the command when this record was written.
 - ``scan-sim``: pass (16 chains traced and shifted); ``reset-sim``: pass.
 - ``make views``: every view written; ``check-abstract`` pass (reserved M7
   tracks open, 2,323 pin order rows matched); ``check-timing-model`` pass

@@ -9,16 +9,16 @@ chital_mtt,bench_translations_per_cycle,1
 chital_mtt,bench_walk_end_to_response_cycles,12
 chital_mtt,bench_workload_end_ns,18652.7
 chital_mtt,bench_workload_start_ns,12892.5
-chital_mtt,cell_area_um2,19871.4
+chital_mtt,cell_area_um2,19805.9
 chital_mtt,core_area_um2,53187.8
 chital_mtt,die_area_um2,55324.7
 chital_mtt,excepted_endpoints,9696
 chital_mtt,exceptions,18
-chital_mtt,hold_slack_ns,0.004963
+chital_mtt,hold_slack_ns,0.001093
 chital_mtt,max_delays_ns,11.111
 chital_mtt,period_ns,1.111
-chital_mtt,power_mw,124.482
-chital_mtt,setup_slack_ns,-0.013251
-chital_mtt,synth_cells,96646
+chital_mtt,power_mw,124.875
+chital_mtt,setup_slack_ns,-0.046845
+chital_mtt,synth_cells,96520
 chital_mtt,timed_endpoints,113729
-chital_mtt,wire_length_um,1.18318e+06
+chital_mtt,wire_length_um,1.21494e+06
