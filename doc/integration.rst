@@ -134,9 +134,12 @@ Clocks
      - north-west corner
      - the APB registers and the ``pclk`` side of the command crossing
 
-The two clocks are asynchronous. The block bounds its own crossings, so you
-need no relation between them. Its constraints use 30 ps of setup and 8 ps of
-hold uncertainty, 5% derates early and late, and a further 10% on the SRAMs.
+The two clocks are asynchronous, and the block bounds its own crossings.
+``pclk`` must not run faster than ``clk``; within that, the two need no
+relation. ``pclk`` can stop, or not run at all, while ``clk`` runs, and
+commands and status copies then wait. The block's constraints use 30 ps of
+setup and 8 ps of hold uncertainty, 5% derates early and late, and a further
+10% on the SRAMs.
 
 The block builds its own trees from the two pins, so its Liberty models give
 the insertion delay in their port arcs. If your tree delivers the edge to the
@@ -243,9 +246,9 @@ For shift, run both clocks at 10 ns and hold ``scan_en`` and ``test_mode`` at
 straight from their pins, which the tester must hold steady through the
 shift. The ``scan_shift`` constraints give every port 2,500 ps of the period
 each way. In mode ``func`` both controls are held at 0, and the chain ends
-keep the 500 ps budget because they are functional flops. Neither mode times
-a path from ``scan_en`` or ``test_mode``, so change them only while both
-clocks are stopped.
+keep the 500 ps budget because they are functional flops. Mode
+``scan_shift`` times ``scan_en`` as a scan port, and no mode times
+``test_mode``, which therefore changes only while both clocks are stopped.
 
 Power and IR drop
 -----------------

@@ -338,7 +338,8 @@ Normal operation:
    waits for the driver's resolution. Other queues keep flowing.
 
 Sustained hits on both ports are translated at one request per cycle in total.
-With both ports busy, the ports are served in turn.
+One port alone also takes a hit every cycle. With both ports busy, the ports
+are served in turn.
 
 Order rules
 -----------
@@ -410,9 +411,10 @@ park slot, which the resolution must quote.
      - a number that the core gives each event, counting up modulo 16; the
        resolution must quote it
 
-Events leave in the order of the faults. While ``evt_ready`` is low, events
-wait in a queue of eight; while that queue is full, walk results that fault
-wait, and other walk results and all hits go on.
+Events leave in the order of the faults. An event can leave before responses
+of older requests of its queue that still wait at their port. While
+``evt_ready`` is low, events wait in a queue of eight; while that queue is
+full, walk results that fault wait, and other walk results and all hits go on.
 
 The park store holds 512 requests in total, one slot each. While it is full,
 both request ports hold their ``ready`` low; replays, walks and resolutions go
@@ -438,9 +440,10 @@ The tag has 4 bits, so a repeated resolution that arrives after exactly a
 multiple of 16 further events, for the same queue and slot, is not told
 apart. The driver must therefore resolve each event once.
 
-A queue whose walk ends while other queues take appends or replays is
-answered within 40 cycles of its last beat's transfer, when its response port
-is ready.
+The head of a queue whose walk ends is answered within 40 cycles, counted
+from the transfer of the walk's last beat to the transfer of the head's
+response, with its response port ready and no other walk result waiting.
+Requests, appends and replays of other queues do not lengthen it.
 
 While a queue is replayed, new requests of that queue are appended behind the
 replayed ones and keep their order. A replayed request that misses blocks the
@@ -465,10 +468,10 @@ cycle:
 
 The command's status bit ``INV_BUSY`` stays high until every beat that was in
 flight when the command was taken has returned. Once the driver reads
-``INV_BUSY`` low, no response is based on a key or table entry read before the
-invalidation, and no later read uses a table address taken from the removed
-key. Requests admitted before the command may complete with the old entries,
-and their order against the command is free.
+``INV_BUSY`` low, no response is based on an entry of that key read before
+the invalidation, and no later read uses a table address taken from the
+removed key. Requests admitted before the command may complete with the old
+entries, and their order against the command is free.
 
 ``FLUSH_LINES`` clears the line buffer alone.
 
@@ -497,8 +500,8 @@ for a write to a read-only register, and for a write to ``CMD`` while
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - bit 0 ``CMD_BUSY``, bit 1 ``ENABLED``, bit 2 ``SWEEP``, bit 3
-       ``INV_BUSY``, bit 4 ``PARK_FULL``
+     - bit 0 ``CMD_BUSY``, bit 1 ``ENABLED``, bit 2 ``SWEEP`` (the reset
+       sweep), bit 3 ``INV_BUSY``, bit 4 ``PARK_FULL``
    * - 0x010
      - ``ARG0``
      - RW
@@ -534,9 +537,9 @@ for a write to a read-only register, and for a write to ``CMD`` while
 ``STATUS`` bits 1 to 4 and the counters are copies of core state, which is
 refreshed at least once every 20 ``pclk`` cycles. ``CMD_BUSY`` is set by the write to
 ``CMD`` and falls only once the core has taken the command and a copy of core
-state taken after it has arrived. So once you read ``CMD_BUSY`` low, the other
-bits show the command's effect. After a core reset ``ENABLED`` reads 0 and
-``SWEEP`` reads 1 until the sweep ends.
+state taken after it has arrived. So once you read ``CMD_BUSY`` low,
+``STATUS`` and both counters show the command's effect. After a core reset
+``ENABLED`` reads 0 and ``SWEEP`` reads 1 until the sweep ends.
 
 Commands
 --------
@@ -560,11 +563,15 @@ Commands
      - ``SET_DOMAIN``
      - ``ARG0`` 9:0 queue, ``ARG1`` 11:0 domain
      - sets the queue's protection domain; requests admitted after it are
-       checked against the new domain
+       checked against the new domain, and requests admitted before it may be
+       checked against either domain
    * - 3
      - ``SET_KEY_BASE``
      - ``ARG0`` address 31:0, ``ARG1`` address 63:32
-     - sets the key table base; bits 4:0 are ignored
+     - sets the key table base; bits 4:0 are ignored. It leaves cached keys
+       and key reads in progress alone, so send it only while no key is
+       cached or being read (after a core reset, or once every key in use has
+       been invalidated and no request is in flight)
    * - 4
      - ``SET_AXI_ATTR``
      - ``ARG0`` 3:0 ``arcache``, 6:4 ``arprot``
@@ -598,8 +605,9 @@ Feedthrough
 only when it is 1, so their value on ``ftout`` is meaningful only where
 ``ftout_side[0]`` is 1 and otherwise holds the last valid beat. The sideband is
 captured on every edge. A core reset clears the sideband of both stages, so
-``ftout_side[0]`` is 0 for two edges after it; data and byte enables keep
-their values.
+``ftout_side[0]`` is 0 for two edges after it. Data and byte enables are not
+reset, and after a core reset ``ftout_data`` can show a beat whose write-valid
+bit the reset cleared.
 
 Resets
 ------
@@ -613,12 +621,16 @@ Resets
      - the core returns to idle: every request in flight, parked request,
        walk, queued response and event is dropped, and the core
        configuration (enable, domains, key table base, AXI attributes) is
-       cleared. After ``rst_n`` rises the core sweeps its cache tags and
-       order state in 512 operations (about 520 cycles); both request ports hold ``ready`` low
-       until the sweep has ended and the driver has sent ``ENABLE``. An
-       ``ENABLE`` taken during the sweep counts, and the ports open when the
-       sweep ends. The APB side keeps its registers; a command in flight is
-       finished or dropped, never repeated.
+       cleared. The core then sweeps its cache tags and order state in 512
+       operations. The sweep starts when the core reset synchroniser
+       releases, on the second rising edge of ``clk`` after ``rst_n`` rises,
+       and ``SWEEP`` reads 1 for its 517 cycles. Both request ports hold
+       ``ready`` low until the sweep has ended and the driver has sent
+       ``ENABLE``. A command written during the reset or the sweep waits and
+       is taken when the sweep ends. With ``ENABLE`` sent earlier, the request
+       ports can first accept on the 520th edge after the release. The APB
+       side keeps its registers; a command in flight is finished or dropped,
+       never repeated.
    * - ``presetn`` alone
      - the APB registers return to their reset values and the command code
        to ``NOP``. The core keeps running and serving requests, and takes no
