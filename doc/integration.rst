@@ -195,8 +195,9 @@ reset.
        ``evt_valid``, ``axi_arvalid`` and ``axi_rready`` are low. Requests in
        flight, parked requests, walks, queued responses and events are
        dropped. ``ftout_side`` is cleared in both stages, so ``ftout_side[0]``
-       is 0 for two edges after the release, while ``ftout_data`` and
-       ``ftout_be`` keep their values. After the release the block sweeps its
+       is 0 for two edges after the release. ``ftout_data`` and ``ftout_be``
+       are not reset and can show a beat whose write-valid bit the reset
+       cleared. After the release the block sweeps its
        tags for 517 cycles, and both request ports stay closed until the sweep
        has ended and the driver has sent ``ENABLE``. The APB port keeps
        working; ``STATUS`` shows ``ENABLED`` at 0 and ``SWEEP`` at 1 meanwhile,
