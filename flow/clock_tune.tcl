@@ -56,16 +56,17 @@ proc next_size {master step} {
 }
 
 # Find the registers on port paths
-# The search walks the netlist through logic cells from each data port. Scan and test controls are held at
-# zero in mode func, and the reset ports are timed without clock latency, so their paths make no port
-# register.
+# The search walks the netlist through logic cells from each data port. The scan ports count, since mode func
+# times them, so the first and last flop of each chain are port registers once the chains are stitched.
+# The scan enable and test mode are held at zero in mode func, and the reset ports are timed without clock
+# latency, so their paths make no port register.
 proc port_registers {block} {
     set found [dict create]
     set seen [dict create]
     set queue {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"
-                || [regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} {
+                || [regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode)$} [$bterm getName]]} {
             continue
         }
         lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
