@@ -36,6 +36,16 @@ proc extract {name} {
     # capacitance, while the estimate first gave them 0.060 and 0.110 fF and left the other 411 nets on their
     # routed values. In run 19 the round judged its slew and hold buffers on such bare nets, and a BUFx2 that
     # it put near the driver of a 200 um net read 0.434 ns at the far pin once routed.
+    # Scale the signal wire estimate to routed length
+    # Routed wire capacitance was 1.11 times the placement estimate over 2,810 sampled nets of run 20, and 1.14
+    # times on nets over 10 fF, so the nets that the round makes or changes are estimated 1.14 times as long.
+    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $rc_file] -> resistance capacitance]} {
+        error "eco: no signal wire RC in setRC.tcl"
+    }
+    close $rc_file
+    set_wire_rc -signal -resistance [expr {$resistance * $::env(ECO_WIRE_SCALE)}] \
+        -capacitance [expr {$capacitance * $::env(ECO_WIRE_SCALE)}]
     estimate_parasitics -placement
     read_spef -corner ss $::env(FLOW_DIR)/$name.spef
     read_spef -corner ff $::env(FLOW_DIR)/$name.spef

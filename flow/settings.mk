@@ -93,6 +93,7 @@ export MAX_FANOUT = 32
 # ECO on the routed database
 # Rerouted nets shift slack by a few picoseconds, so the round repairs setup and hold with a small margin.
 export ECO_SETUP_MARGIN_PS = 5
+export ECO_WIRE_SCALE = 1.14
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_REPAIR = 1
 export ECO_SLEW_MARGIN_PERCENT = 10
