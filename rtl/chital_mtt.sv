@@ -133,10 +133,10 @@ module chital_mtt #(
   logic         rx_deq;
   logic [7:0]   tx_entry_valid;
   logic [79:0]  tx_entry_queue;
-  logic [7:0]   tx_entry_leave;
+  logic [7:0]   tx_entry_offered;
   logic [7:0]   rx_entry_valid;
   logic [79:0]  rx_entry_queue;
-  logic [7:0]   rx_entry_leave;
+  logic [7:0]   rx_entry_offered;
   logic         rsp_return_valid;
   logic         rsp_return_port;
 
@@ -900,39 +900,41 @@ module chital_mtt #(
 
   // Response ports
   mtt_rsp_out #(.DEPTH(8)) u_tx_response (
-    .clk         (clk),
-    .rst         (rst),
-    .enq_valid   (tx_enq_valid),
-    .enq_data    (enq_data),
-    .out_valid   (tx_out_valid),
-    .out_ready   (txrsp_ready),
-    .out_data    (txrsp_data),
-    .count       (tx_count),
-    .deq         (tx_deq),
-    .entry_valid (tx_entry_valid),
-    .entry_queue (tx_entry_queue),
-    .entry_leave (tx_entry_leave),
-    .other_valid (rx_entry_valid),
-    .other_queue (rx_entry_queue),
-    .other_leave (rx_entry_leave)
+    .clk           (clk),
+    .rst           (rst),
+    .enq_valid     (tx_enq_valid),
+    .enq_data      (enq_data),
+    .out_valid     (tx_out_valid),
+    .out_ready     (txrsp_ready),
+    .out_data      (txrsp_data),
+    .count         (tx_count),
+    .deq           (tx_deq),
+    .entry_valid   (tx_entry_valid),
+    .entry_queue   (tx_entry_queue),
+    .entry_offered (tx_entry_offered),
+    .other_valid   (rx_entry_valid),
+    .other_queue   (rx_entry_queue),
+    .other_offered (rx_entry_offered),
+    .other_deq     (rx_deq)
   );
 
   mtt_rsp_out #(.DEPTH(8)) u_rx_response (
-    .clk         (clk),
-    .rst         (rst),
-    .enq_valid   (rx_enq_valid),
-    .enq_data    (enq_data),
-    .out_valid   (rx_out_valid),
-    .out_ready   (rxrsp_ready),
-    .out_data    (rxrsp_data),
-    .count       (rx_count),
-    .deq         (rx_deq),
-    .entry_valid (rx_entry_valid),
-    .entry_queue (rx_entry_queue),
-    .entry_leave (rx_entry_leave),
-    .other_valid (tx_entry_valid),
-    .other_queue (tx_entry_queue),
-    .other_leave (tx_entry_leave)
+    .clk           (clk),
+    .rst           (rst),
+    .enq_valid     (rx_enq_valid),
+    .enq_data      (enq_data),
+    .out_valid     (rx_out_valid),
+    .out_ready     (rxrsp_ready),
+    .out_data      (rxrsp_data),
+    .count         (rx_count),
+    .deq           (rx_deq),
+    .entry_valid   (rx_entry_valid),
+    .entry_queue   (rx_entry_queue),
+    .entry_offered (rx_entry_offered),
+    .other_valid   (tx_entry_valid),
+    .other_queue   (tx_entry_queue),
+    .other_offered (tx_entry_offered),
+    .other_deq     (tx_deq)
   );
 
 endmodule

@@ -14,10 +14,11 @@ module mtt_rsp_out #(
   output logic                deq,
   output logic [DEPTH-1:0]    entry_valid,
   output logic [DEPTH*10-1:0] entry_queue,
-  output logic [DEPTH-1:0]    entry_leave,
+  output logic [DEPTH-1:0]    entry_offered,
   input  logic [DEPTH-1:0]    other_valid,
   input  logic [DEPTH*10-1:0] other_queue,
-  input  logic [DEPTH-1:0]    other_leave
+  input  logic [DEPTH-1:0]    other_offered,
+  input  logic                other_deq
 );
 
   // Entries stay in their slot until they leave
@@ -29,16 +30,21 @@ module mtt_rsp_out #(
   logic [DEPTH-1:0] offered;
 
   logic [DEPTH-1:0] leave;
-  logic [DEPTH-1:0] ready_idle;
-  logic [DEPTH-1:0] ready_after;
-  logic [DEPTH-1:0] pick_idle;
-  logic [DEPTH-1:0] pick_after;
+  logic [DEPTH-1:0] other_leave;
+  logic [DEPTH-1:0] other_gone [2];
+  logic [DEPTH-1:0] ready_idle [2];
+  logic [DEPTH-1:0] ready_after [2];
+  logic [DEPTH-1:0] pick_idle [2];
+  logic [DEPTH-1:0] pick_after [2];
   logic [DEPTH-1:0] enq_slot;
   logic [DEPTH-1:0] enq_own;
   logic [DEPTH-1:0] enq_other;
-  logic             enq_other_any;
-  logic             enq_free_idle;
-  logic             enq_free_after;
+  logic             enq_free_idle [2];
+  logic             enq_free_after [2];
+  logic             idle_valid [2];
+  logic [DEPTH-1:0] idle_offer [2];
+  logic             after_valid [2];
+  logic [DEPTH-1:0] after_offer [2];
 
   assign deq = out_valid && out_ready;
 
@@ -50,10 +56,11 @@ module mtt_rsp_out #(
     end
   end
 
-  // Report the held entries and the one that leaves on this edge
+  // Report the held entries and the offered one
   assign leave = deq ? offered : '0;
+  assign other_leave = other_deq ? other_offered : '0;
   assign entry_valid = valid;
-  assign entry_leave = leave;
+  assign entry_offered = offered;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -61,24 +68,32 @@ module mtt_rsp_out #(
     end
   end
 
+  // Mask the other port's offered slot for the case that it leaves
+  assign other_gone[0] = '0;
+  assign other_gone[1] = other_offered;
+
   // Find the entries that no older response of their queue holds back
   // Each entry keeps the slots of both ports that held an older response of its queue when it
-  // arrived, and forgets a slot when that response leaves. The choice is made twice from the
-  // registers, for an idle port and for the offered entry leaving, so the port's ready only
-  // selects between the two at the end. A slot of the other port that leaves on this edge is
-  // seen one edge later.
+  // arrived, and forgets a slot when that response leaves. The choice is made from the registers
+  // for both outcomes of each port's offer, this port idle or leaving and the other port's offer
+  // staying or leaving, so the two readies only select among the four at the end.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      ready_idle[i] = valid[i] && (own_wait[i] == '0) && (other_wait[i] == '0);
-      ready_after[i] = valid[i] && !offered[i] && ((own_wait[i] & ~offered) == '0) && (other_wait[i] == '0);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        ready_idle[k][i] = valid[i] && (own_wait[i] == '0) && ((other_wait[i] & ~other_gone[k]) == '0);
+        ready_after[k][i] = valid[i] && !offered[i] && ((own_wait[i] & ~offered) == '0) &&
+                            ((other_wait[i] & ~other_gone[k]) == '0);
+      end
     end
   end
 
   // Offer the oldest free entry
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      pick_idle[i] = ready_idle[i] && ((ready_idle & older[i]) == '0);
-      pick_after[i] = ready_after[i] && ((ready_after & older[i]) == '0);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        pick_idle[k][i] = ready_idle[k][i] && ((ready_idle[k] & older[i]) == '0);
+        pick_after[k][i] = ready_after[k][i] && ((ready_after[k] & older[i]) == '0);
+      end
     end
   end
 
@@ -102,9 +117,39 @@ module mtt_rsp_out #(
     end
   end
 
-  assign enq_other_any = (enq_other != '0);
-  assign enq_free_idle = (enq_own == '0) && !enq_other_any;
-  assign enq_free_after = ((enq_own & ~offered) == '0) && !enq_other_any;
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      enq_free_idle[k] = (enq_own == '0) && ((enq_other & ~other_gone[k]) == '0);
+      enq_free_after[k] = ((enq_own & ~offered) == '0) && ((enq_other & ~other_gone[k]) == '0);
+    end
+  end
+
+  // Choose the next offer for each outcome of the other port's offer
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      if (pick_idle[k] != '0) begin
+        idle_valid[k] = 1'b1;
+        idle_offer[k] = pick_idle[k];
+      end else if (enq_valid && enq_free_idle[k]) begin
+        idle_valid[k] = 1'b1;
+        idle_offer[k] = enq_slot;
+      end else begin
+        idle_valid[k] = 1'b0;
+        idle_offer[k] = '0;
+      end
+
+      if (pick_after[k] != '0) begin
+        after_valid[k] = 1'b1;
+        after_offer[k] = pick_after[k];
+      end else if (enq_valid && enq_free_after[k]) begin
+        after_valid[k] = 1'b1;
+        after_offer[k] = enq_slot;
+      end else begin
+        after_valid[k] = 1'b0;
+        after_offer[k] = '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,22 +161,11 @@ module mtt_rsp_out #(
       valid <= (valid & ~leave) | (enq_valid ? enq_slot : '0);
       count <= count + 5'(enq_valid) - 5'(deq);
       if (!out_valid) begin
-        if (pick_idle != '0) begin
-          out_valid <= 1'b1;
-          offered <= pick_idle;
-        end else if (enq_valid && enq_free_idle) begin
-          out_valid <= 1'b1;
-          offered <= enq_slot;
-        end
+        out_valid <= idle_valid[other_deq];
+        offered <= idle_offer[other_deq];
       end else if (deq) begin
-        if (pick_after != '0) begin
-          offered <= pick_after;
-        end else if (enq_valid && enq_free_after) begin
-          offered <= enq_slot;
-        end else begin
-          out_valid <= 1'b0;
-          offered <= '0;
-        end
+        out_valid <= after_valid[other_deq];
+        offered <= after_offer[other_deq];
       end
     end
   end
