@@ -186,9 +186,10 @@ module mtt_cdc (
     .data_out (request_seen)
   );
 
+  // Track the APB reset through a core reset as well, since it also resets the status loop
   mtt_sync #(.RESET_VALUE(1'b0)) u_apb_alive_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .data_in  (apb_reset_n),
     .data_out (apb_alive)
   );
@@ -241,9 +242,11 @@ module mtt_cdc (
   end
 
   // Answer each status request with one copy
-  mtt_sync #(.RESET_VALUE(1'b1)) u_snapshot_request_sync (
+  // The clk side of the loop takes only the APB reset and keeps answering through a core reset, so
+  // that the copies show the core's reset state while it lasts.
+  mtt_sync #(.RESET_VALUE(1'b0)) u_snapshot_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .data_in  (snapshot_request),
     .data_out (snapshot_request_seen)
   );
@@ -251,8 +254,8 @@ module mtt_cdc (
   assign capture = snapshot_request_seen && !snapshot_acknowledge;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snapshot_acknowledge <= 1'b1;
+    if (!apb_alive) begin
+      snapshot_acknowledge <= 1'b0;
     end else if (capture) begin
       snapshot_acknowledge <= 1'b1;
     end else if (!snapshot_request_seen) begin
@@ -260,14 +263,14 @@ module mtt_cdc (
     end
   end
 
-  // Hold the core's reset state in reset, so that a copy taken then shows it
   mtt_clock_gate u_status_gate (
     .clk_in      (clk),
-    .enable      (rst || capture),
+    .enable      (capture),
     .test_enable (scan_en),
     .clk_out     (status_clock)
   );
 
+  // Capture the reset word while the core is in reset
   always_ff @(posedge status_clock) begin
     if (rst) begin
       status_hold <= {16'd0, 16'd0, 1'b0, 1'b0, 1'b1, 1'b0};

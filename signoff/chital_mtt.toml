@@ -121,7 +121,7 @@ reason = "four-phase request and acknowledge of the command and status handshake
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_reset_sync.second_stage"]
-reason = "the APB side's reset state, taken into the core through u_cdc.u_apb_alive_sync"
+reason = "the APB side's reset state, taken into the core through u_cdc.u_apb_alive_sync, which gates command takes and resets the core side of the status handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,7 +131,7 @@ reason = "command words held on pclk from the request until the acknowledge retu
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.status_hold"]
-reason = "status snapshot held on clk while the snapshot request is up; the APB side copies it on its synchronised request"
+reason = "status word loaded on clk only by the snapshot handshake, on the edge that raises the acknowledge, and steady until the request has fallen and risen again, so it has settled when the APB side copies it on its synchronised acknowledge"
 
 # Resets
 [[crossing]]
