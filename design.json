@@ -45,7 +45,8 @@
                   "+test=invalidate",
                   "+test=idle",
                   "+test=generation",
-                  "+test=capacity"]
+                  "+test=capacity",
+                  "+test=walk_slot,held_result,shared_queue,reset_status"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mtt_model.py",

@@ -1339,6 +1339,8 @@ module chital_mtt_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     drop_core_state();
+    for (int i = 0; i < 3; i++) arg_shadow_valid[i] = 1'b0;
+    last_opcode = OP_NOP;
     repeat (12) @(posedge clk);
     #0.23;
     presetn = 1'b1;
@@ -3521,16 +3523,355 @@ module chital_mtt_tb;
     check_counters();
   endtask
 
+  // walk_slot: a faulting key result waits for a TX entry while another queue walks in the slot it freed
+
+  task automatic test_walk_slot();
+    localparam int FAULT_KEY = 24'h0F1011;
+    localparam int WALK_KEY = 24'h0F2012;
+    localparam int HIT_KEY = 24'h0F3013;
+    localparam int FAULT_QUEUE = 1;
+    localparam int WALK_QUEUE = 2;
+    localparam int HIT_QUEUE = 3;
+    longint unsigned fault_line;
+    longint unsigned walk_line;
+    longint unsigned table_line;
+    longint released;
+    longint head_cycle;
+    longint answered_before;
+    int events_before;
+    int waited;
+    logic [8:0] slot;
+    logic [31:0] status;
+    start(0, 7);
+    make_key(FAULT_KEY, 4, 4'hF, 1'b1, MAIN_DOMAIN, 1'b0);
+    make_key(WALK_KEY, 4);
+    make_key(HIT_KEY, 4);
+    fault_line = key_line_of(24'(FAULT_KEY), KEY_BASE);
+    walk_line = key_line_of(24'(WALK_KEY), KEY_BASE);
+    table_line = line_of_page(WALK_KEY, 0);
+
+    // Cache the hit key with one request of queue 3
+    send(1'b0, make_request(HIT_QUEUE, HIT_KEY, 0));
+    wait_answered();
+
+    note("TX request of queue 1 on an invalid key, its key read 300 cycles long");
+    axi_latency_min = 300;
+    axi_latency_max = 300;
+    send(1'b0, make_request(FAULT_QUEUE, FAULT_KEY, 0));
+    wait_for_read(fault_line, 0);
+    axi_latency_min = 4;
+    axi_latency_max = 4;
+
+    note("txrsp_ready low, eight TX hits of queue 3 fill the TX response entries");
+    @(negedge clk);
+    txrsp_ready_pct = 0;
+    for (int i = 0; i < 8; i++) send(1'b0, make_request(HIT_QUEUE, HIT_KEY, 0, 64 * i, 64));
+    waited = 0;
+    while (!axi_line_return_cycle.exists(fault_line) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!axi_line_return_cycle.exists(fault_line)) fail("test setup: the key read of queue 1 did not return");
+    if (ports_busy()) fail("test setup: the eight TX hits of queue 3 were not all accepted before the key beat");
+    wait_cycles(10);
+
+    note("RX head of queue 2 misses on a valid key, walks in the freed slot, three requests behind it");
+    events_before = events_total;
+    answered_before = queue_answered[WALK_QUEUE];
+    for (int r = 0; r < 4; r++) send(1'b1, make_request(WALK_QUEUE, WALK_KEY, r));
+    wait_for_read(walk_line, 0);
+    waited = 0;
+    while (!axi_line_return_cycle.exists(walk_line) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    note("txrsp_ready high: queue 1 faults, queue 2 is answered in order");
+    @(negedge clk);
+    txrsp_ready_pct = 100;
+    released = cycle;
+    wait_event(FAULT_QUEUE, slot, CAUSE_KEY_INVALID, 2000);
+    head_cycle = -1;
+    while (queue_answered[WALK_QUEUE] < answered_before + 4 && cycle - released < 2000) begin
+      @(posedge clk);
+      if (head_cycle < 0 && queue_answered[WALK_QUEUE] > answered_before) head_cycle = cycle;
+    end
+    if (queue_answered[WALK_QUEUE] < answered_before + 4) begin
+      read_status(status);
+      fail($sformatf("queue %0d answered %0d of 4 requests in 2000 cycles after txrsp_ready rose; its head on key %h made %0d table reads and %0d events, STATUS %h",
+                     WALK_QUEUE, queue_answered[WALK_QUEUE] - answered_before, WALK_KEY, axi_reads_of(table_line),
+                     events_total - events_before - 1, status));
+
+      // Clear the stuck queue with a core reset
+      note("core reset to clear queue 2");
+      core_reset(10);
+      axi_latency_min = 4;
+      axi_latency_max = 40;
+      return;
+    end
+    note($sformatf("queue 2 head answered %0d cycles after txrsp_ready rose, its last request %0d cycles after",
+                   head_cycle - released, queue_answer_cycle[WALK_QUEUE] - released));
+    resolve(FAULT_QUEUE, slot, ACTION_ABORT);
+    wait_answered();
+    axi_latency_min = 4;
+    axi_latency_max = 40;
+  endtask
+
+  // held_result: TX walk results waiting for response entries beside an RX walk and an invalidation
+
+  task automatic test_held_result();
+    localparam int TABLE_KEY = 24'h0F4014;
+    localparam int OTHER_KEY = 24'h0F5015;
+    localparam int RX_QUEUE = 30;
+    longint unsigned lines[12];
+    longint unsigned rx_line;
+    longint tx_before[12];
+    longint sent_cycle;
+    longint answered_before;
+    int returned;
+    bit command_done;
+    bit invalidation_done;
+    int waited;
+    string beat;
+    start(0, 31);
+    make_key(TABLE_KEY, 64);
+    make_key(OTHER_KEY, 4);
+
+    // Cache both keys
+    send(1'b0, make_request(20, TABLE_KEY, 63));
+    send(1'b1, make_request(21, OTHER_KEY, 0));
+    wait_answered();
+
+    note("txrsp_ready low, twelve TX heads of twelve queues miss on pages of a cached key");
+    for (int i = 0; i < 12; i++) begin
+      tx_before[i] = queue_answered[i];
+      lines[i] = line_of_page(TABLE_KEY, 4 * i);
+    end
+
+    // Hold seven table beats until the four walks that wait for a slot have ended, so that their
+    // results take TX entries and more than eight results compete for them
+    for (int i = 1; i < 8; i++) axi_hold[lines[i]] = 1'b1;
+    @(negedge clk);
+    txrsp_ready_pct = 0;
+    for (int i = 0; i < 12; i++) send(1'b0, make_request(i, TABLE_KEY, 4 * i));
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      returned = 0;
+      for (int i = 8; i < 12; i++) if (axi_line_return_cycle.exists(lines[i])) returned++;
+    end while (returned < 4 && waited < 3000);
+    if (returned < 4) fail($sformatf("test setup: %0d of the four later TX walks returned", returned));
+    for (int i = 1; i < 8; i++) axi_release(lines[i]);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      returned = 0;
+      foreach (lines[i]) if (axi_line_return_cycle.exists(lines[i])) returned++;
+    end while (returned < 12 && waited < 3000);
+    if (returned < 12) fail($sformatf("test setup: %0d of the twelve TX walks returned", returned));
+    wait_cycles(50);
+
+    // Queue a second request behind each TX head
+    for (int i = 0; i < 12; i++) send(1'b0, make_request(i, TABLE_KEY, 4 * i, 128, 64));
+
+    note("RX head of queue 30 misses on its own table line");
+    rx_line = line_of_page(TABLE_KEY, 56);
+    answered_before = queue_answered[RX_QUEUE];
+    send(1'b1, make_request(RX_QUEUE, TABLE_KEY, 56));
+    sent_cycle = cycle;
+    while (queue_answered[RX_QUEUE] == answered_before && cycle - sent_cycle < 300) @(posedge clk);
+    if (queue_answered[RX_QUEUE] == answered_before) begin
+      beat = axi_line_return_cycle.exists(rx_line) ?
+             $sformatf("its table beat returned %0d cycles after it was sent", axi_line_return_cycle[rx_line] - sent_cycle) :
+             "its table read did not return";
+      fail($sformatf("RX head of queue %0d not answered within 300 cycles while TX results wait for txrsp_ready; %s",
+                     RX_QUEUE, beat));
+    end
+    else note($sformatf("RX head answered %0d cycles after it was sent", queue_answer_cycle[RX_QUEUE] - sent_cycle));
+
+    note("INV_KEY of another key while the TX results wait");
+    command_done = 1'b0;
+    invalidation_done = 1'b0;
+    sent_cycle = cycle;
+    fork
+      begin
+        command(OP_INV_KEY, OTHER_KEY);
+        command_done = 1'b1;
+        wait_invalidation_done();
+        invalidation_done = 1'b1;
+      end
+    join_none
+    while (!invalidation_done && cycle - sent_cycle < 1500) @(posedge clk);
+    if (!invalidation_done)
+      fail($sformatf("INV_KEY not done 1500 cycles after it was issued while TX results wait for txrsp_ready: %s",
+                     command_done ? "INV_BUSY stays 1" : "CMD_BUSY stays 1"));
+    else note($sformatf("INV_KEY done, INV_BUSY low %0d cycles after it was issued", cycle - sent_cycle));
+
+    note("txrsp_ready high: every TX response in order");
+    @(negedge clk);
+    txrsp_ready_pct = 100;
+    while (!invalidation_done) @(posedge clk);
+    wait_answered(20000);
+    for (int i = 0; i < 12; i++)
+      if (queue_answered[i] - tx_before[i] != 2)
+        fail($sformatf("queue %0d answered %0d of 2 TX requests", i, queue_answered[i] - tx_before[i]));
+  endtask
+
+  // shared_queue: one queue on both request ports at full rate
+
+  task automatic test_shared_queue();
+    localparam int SHARED_KEY = 24'h0F6016;
+    localparam int SHARED_QUEUE = 5;
+    longint total_before;
+    longint start_cycle;
+    longint tx_count;
+    longint rx_count;
+    start(0, 7);
+    make_key(SHARED_KEY, 4);
+    warm(SHARED_KEY, SHARED_QUEUE);
+
+    note("both request ports offer a hit of queue 5 on every cycle");
+    for (int i = 0; i < 1100; i++) begin
+      send(1'b0, make_request(SHARED_QUEUE, SHARED_KEY, i % 4, (i % 64) * 64, 64));
+      send(1'b1, make_request(SHARED_QUEUE, SHARED_KEY, (i + 2) % 4, (i % 64) * 64, 64));
+    end
+    total_before = accepted[0] + accepted[1];
+    start_cycle = cycle;
+    while (accepted[0] + accepted[1] == total_before && cycle - start_cycle < 1000) @(negedge clk);
+    start_cycle = cycle;
+    tx_count = accepted[0];
+    rx_count = accepted[1];
+    repeat (1000) @(negedge clk);
+    tx_count = accepted[0] - tx_count;
+    rx_count = accepted[1] - rx_count;
+    note($sformatf("%0d TX and %0d RX requests accepted in the 1000 cycles after the first", tx_count, rx_count));
+    if (send_q[0].size() == 0 || send_q[1].size() == 0) fail("test setup: a port ran out of requests inside the window");
+    if (tx_count + rx_count < 990)
+      fail($sformatf("%0d requests of one queue on both ports accepted in 1000 cycles, at least 990 expected",
+                     tx_count + rx_count));
+    wait_answered();
+  endtask
+
+  // reset_status: STATUS and FAULTS copies through a core reset at every phase of the status round
+
+  task automatic test_reset_status();
+    localparam int BLANK_KEY = 24'h0F7017;
+    localparam int FAULT_QUEUE = 1;
+    logic [8:0] slot;
+    logic [31:0] status;
+    logic [31:0] faults;
+    logic [31:0] early_status;
+    logic [31:0] early_faults;
+    logic [31:0] late_status;
+    logic [31:0] late_faults;
+    real asserted_ns;
+    real read_pclk[4];
+    int offset;
+    int reads;
+    int stale;
+    start(0, 1);
+
+    // Step 2.25 clk cycles, so the 24 offsets span 6 pclk cycles, a whole status round
+    note("24 core resets at offsets 0 to 51 clk cycles after a pclk edge of fixed phase in the status round");
+    stale = 0;
+    for (int k = 0; k < 24; k++) begin
+      offset = k * 9 / 4;
+
+      // Send one fault
+      send(1'b0, make_request(FAULT_QUEUE, BLANK_KEY, 0));
+      wait_event(FAULT_QUEUE, slot, CAUSE_KEY_INVALID, 5000);
+
+      // Restart the status round with an APB reset. The round then has the same phase at the pclk edge
+      // below in every pass, so the offsets reach each part of it.
+      apb_reset(3);
+      apb_allow_wait = 1'b1;
+      apb_read(REG_ID, status);
+      apb_allow_wait = 1'b0;
+      last_opcode = OP_NOP;
+
+      // Wait for the copies to show the fault
+      reads = 0;
+      do begin
+        apb_read(REG_STATUS, status);
+        apb_read(REG_FAULTS, faults);
+        reads++;
+      end while ((status != 32'h2 || faults != 32'd1) && reads < 20);
+      if (status != 32'h2 || faults != 32'd1)
+        fail($sformatf("test setup: STATUS %h and FAULTS %0d before core reset %0d, expected 0x02 and 1", status,
+                       faults, k));
+
+      // Assert rst_n alone between clk edges
+      @(posedge pclk);
+      repeat (offset) @(posedge clk);
+      #(period_ns * 0.37);
+      rst_n = 1'b0;
+      asserted_ns = $realtime;
+      drop_core_state();
+
+      // Read the copies 25 and 65 pclk cycles into the reset
+      while ($realtime < asserted_ns + 210.0) @(posedge pclk);
+      apb_read(REG_STATUS, early_status);
+      read_pclk[0] = (pclk_rise_ns - asserted_ns) / 10.0;
+      apb_read(REG_FAULTS, early_faults);
+      read_pclk[1] = (pclk_rise_ns - asserted_ns) / 10.0;
+      while ($realtime < asserted_ns + 570.0) @(posedge pclk);
+      apb_read(REG_STATUS, late_status);
+      read_pclk[2] = (pclk_rise_ns - asserted_ns) / 10.0;
+      apb_read(REG_FAULTS, late_faults);
+      read_pclk[3] = (pclk_rise_ns - asserted_ns) / 10.0;
+      if (early_status != 32'h4 || early_faults != 32'd0 || late_status != 32'h4 || late_faults != 32'd0) begin
+        stale++;
+        fail($sformatf("core reset at offset %0d: STATUS %h FAULTS %0d at pclk cycles %0.0f and %0.0f, STATUS %h FAULTS %0d at %0.0f and %0.0f, expected 0x04 and 0",
+                       offset, early_status, early_faults, read_pclk[0], read_pclk[1], late_status, late_faults,
+                       read_pclk[2], read_pclk[3]));
+      end
+
+      // Release rst_n and enable during the sweep
+      while ($realtime < asserted_ns + 650.0) @(posedge pclk);
+      @(posedge clk);
+      #(period_ns * 0.61);
+      rst_n = 1'b1;
+      core_release_cycle = cycle;
+      command(OP_ENABLE, 1);
+      if (last_status[4:0] != 5'h02)
+        fail($sformatf("STATUS %h after ENABLE once core reset %0d ended, expected 0x02", last_status, k));
+    end
+    note($sformatf("%0d of 24 core resets left stale STATUS or FAULTS copies", stale));
+  endtask
+
   // Run selection
 
   bit run_started = 1'b0;
+  bit listed_run = 1'b0;
+  string test_list[$];
+
+  // Split a list of tests at its commas
+  function automatic void split_tests(string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        test_list.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
-    if (!(test_name inside {"workload", "misses", "faults", "order", "checks", "backpressure", "resets", "invalidate", "idle", "generation", "capacity"})) begin
+    split_tests(test_name);
+
+    // List the tests that end idle, so that several of them can share one run
+    listed_run = 1'b1;
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"walk_slot", "held_result", "shared_queue", "reset_status"})) listed_run = 1'b0;
+    if (!listed_run && !(test_name inside {"workload", "misses", "faults", "order", "checks", "backpressure", "resets", "invalidate", "idle", "generation", "capacity"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3633,6 +3974,23 @@ module chital_mtt_tb;
     wait (run_started);
     if (test_name == "capacity") begin
       test_capacity();
+      wait_answered();
+      finish_run();
+    end
+  end
+
+  initial begin : run_listed
+    wait (run_started);
+    if (listed_run) begin
+      foreach (test_list[i]) begin
+        test_name = test_list[i];
+        case (test_name)
+          "walk_slot": test_walk_slot();
+          "held_result": test_held_result();
+          "shared_queue": test_shared_queue();
+          "reset_status": test_reset_status();
+        endcase
+      end
       wait_answered();
       finish_run();
     end
