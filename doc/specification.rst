@@ -138,17 +138,22 @@ that slot leaves.
 The port offers the oldest response whose two masks are clear and holds the
 offer until the transfer. ``txrsp_valid`` and ``rxrsp_valid`` come from a
 register, and the response word is an AND-OR of the slots, selected by a
-one-hot register of the offered slot. The next offer is chosen twice from
-registers, once for an idle port and once for the offered response leaving,
-so the port's ``ready`` only selects between the two. A response that leaves
-the other port releases its waiters one edge later. A new response goes
-straight to the offer register of an idle port when nothing older of its
-queue waits, which keeps the hit latency at 6 cycles.
+one-hot register of the offered slot. Each queue also sees the other port's
+offered slot and dequeue. The next offer is chosen from registers for four
+cases, the port's own offer staying or leaving and the other port's offer
+staying or leaving, and in each case a mask bit that names a leaving offer
+counts as clear. The two ``ready`` inputs only select one of the four at the
+end. A response held back only by the other port's offer can thus be offered
+on the edge on which that offer leaves. A new response goes straight to the
+offer register of an idle port, or of one whose offer leaves, when no held
+response can be offered and no older response of its queue stays past that
+edge. This keeps the hit latency at 6 cycles.
 
-Responses of one queue therefore leave in arrival order across both ports,
-and a response waits while an older response of its queue waits on the other
-port. Responses of different queues can leave a port out of arrival order,
-because a later response of another queue passes one that waits.
+Responses of one queue therefore leave in arrival order across both ports, at
+most one a cycle, and one queue alternating between the ports reaches that
+rate. A response waits while an older response of its queue waits on the
+other port. Responses of different queues can leave a port out of arrival
+order, because a later response of another queue passes one that waits.
 
 Memories
 --------
@@ -595,7 +600,10 @@ change while the request is up, and it cannot be torn.
 Status crosses back in a four-phase loop of its own. The ``pclk`` side raises
 a snapshot request, the ``clk`` side captures 36 bits of core status into a
 clock-gated hold register and acknowledges, the ``pclk`` side loads its copies
-and drops the request, and the ``clk`` side drops the acknowledge. Each
+and drops the request, and the ``clk`` side drops the acknowledge. The hold's
+clock gate is opened by the capture alone, so the hold changes only on the
+edge that raises the acknowledge. While the core is in reset, the capture
+loads the reset word (``SWEEP`` at 1, everything else 0). Each
 ``pclk`` step waits two edges for its synchroniser, and the ``clk`` side
 answers within one ``pclk`` period. At the rated clocks a round therefore
 takes six ``pclk`` cycles, and the copies are refreshed every six cycles.
@@ -609,8 +617,10 @@ Resets of each domain
 
 Each domain has its own ``mtt_reset_sync``, two flops that assert
 asynchronously and release after two edges of their clock. The synchronised
-``pclk`` reset also passes an ``mtt_sync`` into ``clk``. Core registers use
-the synchronised reset synchronously, and payload registers have none. The
+``pclk`` reset also passes an ``mtt_sync`` into ``clk``, which the core reset
+does not reset. It holds off command takes and is the only reset of the ``clk``
+side of the status loop, whose request synchroniser has none. Core registers
+use the synchronised reset synchronously, and payload registers have none. The
 port handshakes (both request readies, both response valids, ``evt_valid``
 and ``axi_arvalid``) are ANDed with the output of the core reset synchroniser
 and close before the first edge in reset.
@@ -618,20 +628,24 @@ and close before the first edge in reset.
 =================  ==================================================  ===================================================
 reset              ``clk`` side                                        ``pclk`` side
 =================  ==================================================  ===================================================
-``rst_n`` alone    Idle with the configuration cleared. The            Keeps its registers. It sees the acknowledge high
-                   acknowledge and the request synchroniser reset to   and takes the command as finished or dropped. A
-                   1, and a request that was up is not taken again.    command written meanwhile waits in ``PENDING``.
-                   The status hold shows the reset state, and the
-                   reset sweep follows.
+``rst_n`` alone    Idle with the configuration cleared. The command    Keeps running. It sees the command acknowledge
+                   acknowledge and request synchroniser reset to 1,    high and takes the command as finished or dropped.
+                   and a request that was up is not taken again. The   A command written meanwhile waits in ``PENDING``.
+                   status loop keeps running, and the reset sweep      The copies take the core's reset state.
+                   follows.
 ``presetn`` alone  Keeps running. Takes no new command while the       ``IDLE``, requests low, ``ARG``, ``CMD`` read-back
-                   synchronised APB reset is low, and drops a loaded   and copies 0, ``apb_pready`` low. The hold register
-                   command not yet transferred.                        keeps its value. After the release ``PENDING``
-                                                                       waits for a stale acknowledge to fall.
+                   synchronised APB reset is low, drops a loaded       and copies 0, ``apb_pready`` low. The hold register
+                   command not yet transferred, and holds the          keeps its value. After the release ``PENDING``
+                   snapshot acknowledge low.                           waits for a stale acknowledge to fall.
 both               as alone                                            as alone
 =================  ==================================================  ===================================================
 
 A command is taken at most once and never torn, and it may be dropped.
 ``STATUS`` reads 0 after an APB reset until the first copy arrives.
+``STATUS`` bits 1 to 4, ``FAULTS`` and ``DROPPED`` show the core's reset
+state within 20 ``pclk`` cycles of ``rst_n`` falling, at any phase, and
+within 20 ``pclk`` cycles of the APB release when ``presetn`` rises during a
+core reset.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -912,20 +926,20 @@ and 8 ps of hold uncertainty, 5% derate and a further 10% on the macros. The
 table gives what each budget leaves you inside the block, the period less the
 budget and the setup uncertainty.
 
-======================  ======  ======  ===========================================================================
+======================  ======  ======  =====================================================================================
 interface               budget  inside  path inside the block
-======================  ======  ======  ===========================================================================
+======================  ======  ======  =====================================================================================
 request data in         445 ps  636 ps  pin to the skid buffer entry, both at the west
 request ready out       445 ps  636 ps  ready register, reset gate, pin
 response out            500 ps  581 ps  offer registers, AND-OR of the offered slot, reset gate, pin
-response ready in       500 ps  581 ps  select of the next offer, slot valid bits, registered dequeue
+response ready in       500 ps  581 ps  select of the next offer on both ports, slot valid bits and masks, registered dequeue
 AXI out                 610 ps  471 ps  address register to pin, ``axi_arvalid`` through the reset gate
 AXI in                  610 ps  471 ps  ``axi_r*`` into the beat register, ``axi_arready`` to the read stages and slots
 events out, ready in    445 ps  636 ps  entry 0 and reset gate to pin, ready to the queue shift, credits, send flag
 feedthrough in          500 ps  581 ps  117 um of M6 to stage 1, ``ftin_side[0]`` to the stage 1 clock gate
 feedthrough out         500 ps  581 ps  stage 2 to pin over 117 um
 APB in and out          4.0 ns  6.0 ns  address and write to ``apb_prdata`` and ``apb_pslverr`` in 2.0 ns
-======================  ======  ======  ===========================================================================
+======================  ======  ======  =====================================================================================
 
 The asynchronous resets are bounded to one period of their own clock from the
 pin to their synchronisers, with no hold check. The known risks, and the way
