@@ -691,7 +691,18 @@ Synchronisers, counters and the SRAM clock pins are never gated.
 The clock tree starts at the ``clk`` pin on the south edge, in the channel
 between translation way 3 and the line buffer. The SRAM clock pins hang on the
 register tree, balanced with the flops that drive and capture the macros,
-rather than on an early macro tree. The trunks above the leaf buffers run on
+rather than on an early macro tree. Each macro has a ``BUFx8`` leaf beside
+its clock pins, and four ``BUFx12f`` branches along the row drive the leaves.
+Each branch is fed from the ungated register tree above the register leaf
+nearest it, at the lowest level early enough for the macros to lead the
+register mean by 30 ps, and delay buffers in front of the branch take up any
+remainder. The lead covers the macros' input hold. From the feed to the
+macro pins the branch, the leaf and their wires take 115 to 140 ps at SS
+(trial on the placement of commit ``f12f131``), so the feed sits near the
+root of the register tree, after the delay chain that the tree builder
+puts there to balance the ungated registers with the gated ones. A path
+between a macro and a register shares the tree down to the feed, and the
+early and late derates apply only below it. The trunks above the leaf buffers run on
 M5 and M6 with a non-default rule, and only leaf nets use lower layers.
 ``pclk`` enters at the north-west corner, above the APB block.
 

@@ -166,11 +166,16 @@ proc clock_nets {block} {
     return $found
 }
 
-# Build a tree of its own for the macros from the clock port
-# The tree builder would hang the macros on the clock-gate tree, which runs a whole gated branch ahead of
-# the registers. Here each macro gets a buffer beside its clock pins, groups of macros along the row share
-# a branch buffer, and a delay chain at the root later sets the macros a fixed lead ahead of the register
-# mean: the lead covers the macros' input hold and helps their read paths.
+# Hang the macros on the register tree
+# Each macro gets a buffer beside its clock pins, and groups of macros along the row share a branch buffer.
+# Each branch is fed from the ungated register tree above the register leaf nearest it, at the lowest level
+# that is early enough, and delay buffers in front of it then set its macros a lead of CTS_MACRO_LEAD_PS
+# ahead of the register mean, which covers the macros' input hold. The paths between the macros and the
+# registers share the tree down to the feed, so the derates of that part cancel. Feeding each macro beside
+# its nearest register leaf instead left the macros 30 to 83 ps behind the register mean, since those
+# leaves' own feeds run 30 to 140 um from the macros' clock pins (trial on the placement of f12f131). In the
+# same trial every branch rose to the root of the ungated register tree, after the tree builder's delay
+# chain there (250 to 280 ps of the 423 ps register mean at SS).
 proc add_buffer {block master name x y input} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -183,6 +188,8 @@ proc add_buffer {block master name x y input} {
     [$buffer findITerm Y] connect $output
     return $buffer
 }
+
+# Place the macro leaves and branches
 set macro_pins [dict create]
 foreach iterm $macro_clocks {
     dict lappend macro_pins [$iterm getInst] $iterm
@@ -199,7 +206,7 @@ dict for {inst pins} $macro_pins {
     foreach iterm $pins {
         $iterm connect [[$leaf findITerm Y] getNet]
     }
-    lappend leaves [list $leaf $x $y]
+    lappend leaves [list $leaf $x $y $pins]
     incr index
 }
 set branch_count $::env(CTS_MACRO_BRANCHES)
@@ -210,29 +217,79 @@ for {set branch 0} {$branch < $branch_count} {incr branch} {
         [expr {($branch + 1) * [llength $leaves] / $branch_count - 1}]]
     set x [expr {([lindex $members 0 1] + [lindex $members end 1]) / 2}]
     set y 0
+    set pins {}
     foreach member $members {
         incr y [lindex $member 2]
+        lappend pins {*}[lindex $member 3]
     }
     set y [expr {$y / [llength $members]}]
     set buffer [add_buffer $block $::env(CTS_MACRO_BRANCH_BUFFER) "clkbuf_macro_branch_$branch" $x $y ""]
     foreach member $members {
         [[lindex $member 0] findITerm A] connect [[$buffer findITerm Y] getNet]
     }
-    lappend branches [list $buffer $x $y]
+    lappend branches [dict create buffer $buffer x $x y $y pins $pins]
 }
-set clock_net [[$block findBTerm clk] getNet]
-lassign [[lindex [$clock_net getITerms] 0] getAvgXY] found root_x root_y
-set macro_root [add_buffer $block $::env(CTS_MACRO_BRANCH_BUFFER) clkbuf_macro_root $root_x $root_y $clock_net]
-foreach branch $branches {
-    [[lindex $branch 0] findITerm A] connect [[$macro_root findITerm Y] getNet]
-}
-puts "flow: macro tree of [llength $leaves] leaves on $branch_count branches"
 
-# Measure the register mean and the macro mean at the slow corner
+# Find the leaf buffers of the ungated register tree
+set register_leaves {}
+foreach entry [clock_nets $block] {
+    lassign $entry net port trunk gated
+    set driver [$net getFirstOutput]
+    if {$port ne "clk" || $gated || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend register_leaves [$driver getInst]
+            break
+        }
+    }
+}
+
+# List the nets from a buffer's input up to the clock port
+proc feed_chain {buffer} {
+    set chain {}
+    while {1} {
+        set input [[$buffer findITerm A] getNet]
+        lappend chain $input
+        set driver [$input getFirstOutput]
+        if {[llength [$input getBTerms]] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return $chain
+        }
+        set buffer [$driver getInst]
+    }
+}
+
+# Feed each branch above the register leaf nearest it
+set fed {}
+foreach branch $branches {
+    set nearest ""
+    set nearest_distance 0
+    foreach register_leaf $register_leaves {
+        lassign [$register_leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - [dict get $branch x]) + abs($leaf_y - [dict get $branch y])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $register_leaf
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no register leaf of clk for [[dict get $branch buffer] getName]"
+    }
+    dict set branch chain [feed_chain $nearest]
+    dict set branch level 0
+    dict set branch input [[dict get $branch buffer] findITerm A]
+    [dict get $branch input] connect [lindex [dict get $branch chain] 0]
+    lappend fed $branch
+}
+set branches $fed
+puts "flow: macro tree of [llength $leaves] leaves on $branch_count branches, fed from the register tree"
+
+# Measure the register mean and the macro means at the slow corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 read_sdc $::env(SDC_FUNC_SCAN)
-estimate_parasitics -placement
 proc macro_mean {pins} {
     sta::worst_slack_cmd max
     set total 0.0
@@ -243,37 +300,80 @@ proc macro_mean {pins} {
     }
     return [expr {$total / [llength $pins]}]
 }
-lassign [::clock_arrival::measure clk] name pins means
-set register_mean [dict get $means ss]
-set target [expr {$register_mean - $::env(CTS_MACRO_LEAD_PS) * 1e-12}]
-puts [format "flow: registers at %.1f ps, macros at %.1f ps before the delay chain" [expr {$register_mean * 1e12}] \
-    [expr {[macro_mean $macro_clocks] * 1e12}]]
-
-# Lengthen the macro root until the macros reach the target
-set chain 0
-while {[macro_mean $macro_clocks] < $target && $chain < 40} {
-    set feed [[$macro_root findITerm A] getNet]
-    [$macro_root findITerm A] disconnect
-    set delay [add_buffer $block $::env(CTS_MACRO_BUFFER) "clkbuf_macro_delay_$chain" $root_x $root_y $feed]
-    [$macro_root findITerm A] connect [[$delay findITerm Y] getNet]
-    incr chain
-}
-estimate_parasitics -placement
-
-# Shorten the chain again where the wires made it overshoot
-while {$chain > 0 && [macro_mean $macro_clocks] > $target + $::env(CTS_MACRO_TOLERANCE_PS) * 1e-12} {
-    incr chain -1
-    set delay [$block findInst "clkbuf_macro_delay_$chain"]
-    set link [[$delay findITerm Y] getNet]
-    set feed [[$delay findITerm A] getNet]
-    [$macro_root findITerm A] disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $link
-    [$macro_root findITerm A] connect $feed
+proc macro_target {} {
     estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    return [expr {[dict get $means ss] - $::env(CTS_MACRO_LEAD_PS) * 1e-12}]
 }
-puts [format "flow: macros at %.1f ps after %d delay buffers, %.1f ps ahead of the registers" \
-    [expr {[macro_mean $macro_clocks] * 1e12}] $chain [expr {($register_mean - [macro_mean $macro_clocks]) * 1e12}]]
+
+# Raise each late branch's feed a level at a time
+set tolerance [expr {$::env(CTS_MACRO_TOLERANCE_PS) * 1e-12}]
+for {set round 0} {$round < 12} {incr round} {
+    set target [macro_target]
+    set raised 0
+    set updated {}
+    foreach branch $branches {
+        set level [dict get $branch level]
+        if {[macro_mean [dict get $branch pins]] > $target + $tolerance && $level + 1 < [llength [dict get $branch chain]]} {
+            incr level
+            [dict get $branch input] disconnect
+            [dict get $branch input] connect [lindex [dict get $branch chain] $level]
+            dict set branch level $level
+            incr raised
+        }
+        lappend updated $branch
+    }
+    set branches $updated
+    if {!$raised} {
+        break
+    }
+}
+
+# Delay each early branch until its macros reach the target
+set delays 0
+for {set round 0} {$round < 20} {incr round} {
+    set target [macro_target]
+    set changed 0
+    foreach branch $branches {
+        set mean [macro_mean [dict get $branch pins]]
+        set input [dict get $branch input]
+        set feed [$input getNet]
+        set feeder [[$feed getFirstOutput] getInst]
+        if {$mean < $target - $tolerance} {
+            $input disconnect
+            set delay [add_buffer $block $::env(CTS_MACRO_BUFFER) "clkbuf_macro_delay_$delays" \
+                [dict get $branch x] [dict get $branch y] $feed]
+            $input connect [[$delay findITerm Y] getNet]
+            incr delays
+            incr changed
+        } elseif {$mean > $target + $tolerance && [string match clkbuf_macro_delay_* [$feeder getName]]} {
+            set upstream [[$feeder findITerm A] getNet]
+            $input disconnect
+            odb::dbInst_destroy $feeder
+            odb::dbNet_destroy $feed
+            $input connect $upstream
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+
+# Report the macros' lead
+set target [macro_target]
+set register_mean [expr {$target + $::env(CTS_MACRO_LEAD_PS) * 1e-12}]
+foreach branch $branches {
+    set chain_length 0
+    set feed [[dict get $branch input] getNet]
+    while {[string match clkbuf_macro_delay_* [[[$feed getFirstOutput] getInst] getName]]} {
+        incr chain_length
+        set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    }
+    puts [format "flow: %s fed from %s, %d levels above a register leaf, with %d delay buffers, macros %.1f ps ahead of the registers" \
+        [[dict get $branch buffer] getName] [$feed getName] [expr {[dict get $branch level] + 1}] $chain_length \
+        [expr {($register_mean - [macro_mean [dict get $branch pins]]) * 1e12}]]
+}
 
 # Split clock nets whose sinks see slow edges
 # The tree builder left leaf nets of up to 24 sinks over 50 to 160 um, and routed leaf wires on M2 and M3 are
