@@ -940,7 +940,9 @@ module mtt_walker #(
           if (extract_refetch && extract_onehot_q[i]) begin
             slot_state_d[i] = SLOT_WAIT_READ;
           end else if (result_take && result_onehot_q[i]) begin
-            if (result_kind_q == KIND_KEY && result_fault_q == FAULT_NONE) begin
+            // Keep a key walk, faulting or not, until CMT continues or releases it with op 2 or 3,
+            // so that its slot is freed once. Only a table result frees its slot here.
+            if (result_kind_q == KIND_KEY) begin
               slot_state_d[i] = SLOT_WAIT_CONTINUE;
             end else begin
               slot_state_d[i] = SLOT_FREE;
