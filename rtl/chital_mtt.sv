@@ -146,6 +146,7 @@ module chital_mtt #(
   logic [4:0]   req_slot;
   logic [9:0]   req_queue;
   logic [8:0]   req_park_slot;
+  logic         req_port;
   logic [1:0]   req_access;
   logic [23:0]  req_key_index;
   logic [127:0] req_key_entry;
@@ -161,6 +162,7 @@ module chital_mtt #(
   logic [2:0]   result_fault;
   logic [9:0]   result_queue;
   logic [8:0]   result_park_slot;
+  logic         result_port;
   logic [1:0]   result_access;
   logic [23:0]  result_key_index;
   logic [127:0] result_key_entry;
@@ -170,6 +172,10 @@ module chital_mtt #(
 
   // Held walk results
   logic         accept_block;
+  logic [1:0]   result_credit;
+  logic [1:0]   response_free;
+  logic         result_next_valid;
+  logic         result_next_port;
   logic         held_busy;
   logic         held_valid;
   logic         held_taken;
@@ -493,6 +499,12 @@ module chital_mtt #(
     .held_xlate_entry     (held_xlate_entry),
     .held_head_request    (held_head_request),
     .held_head_port       (held_head_port),
+    .result_credit        (result_credit),
+    .response_free        (response_free),
+    .result_reserve       (result_ready),
+    .result_port          (result_port),
+    .result_next_valid    (result_next_valid),
+    .result_next_port     (result_next_port),
     .replay_valid         (replay_valid),
     .replay_ready         (replay_ready),
     .replay_request       (replay_request),
@@ -690,6 +702,7 @@ module chital_mtt #(
     .req_slot            (req_slot),
     .req_queue           (req_queue),
     .req_park_slot       (req_park_slot),
+    .req_port            (req_port),
     .req_access          (req_access),
     .req_key_index       (req_key_index),
     .req_key_entry       (req_key_entry),
@@ -771,11 +784,13 @@ module chital_mtt #(
     .result_slot           (result_slot),
     .result_queue          (result_queue),
     .result_park_slot      (result_park_slot),
+    .result_port           (result_port),
     .result_key_entry      (result_key_entry),
     .result_key_slot       (result_key_slot),
     .result_key_generation (result_key_generation),
     .result_xlate_entry    (result_xlate_entry),
     .accept_block          (accept_block),
+    .result_credit         (result_credit),
     .event_credit          (event_credit),
     .event_credit_take     (event_credit_take),
     .held_busy             (held_busy),
@@ -856,6 +871,7 @@ module chital_mtt #(
     .req_slot              (req_slot),
     .req_queue             (req_queue),
     .req_park_slot         (req_park_slot),
+    .req_port              (req_port),
     .req_access            (req_access),
     .req_key_index         (req_key_index),
     .req_key_entry         (req_key_entry),
@@ -864,6 +880,9 @@ module chital_mtt #(
     .req_line_address      (req_line_address),
     .req_line_entry        (req_line_entry),
     .slot_free             (slot_free),
+    .response_free         (response_free),
+    .result_next_valid     (result_next_valid),
+    .result_next_port      (result_next_port),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result_slot           (result_slot),
@@ -871,6 +890,7 @@ module chital_mtt #(
     .result_fault          (result_fault),
     .result_queue          (result_queue),
     .result_park_slot      (result_park_slot),
+    .result_port           (result_port),
     .result_access         (result_access),
     .result_key_index      (result_key_index),
     .result_key_entry      (result_key_entry),

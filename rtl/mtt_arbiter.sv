@@ -52,6 +52,12 @@ module mtt_arbiter (
   input  logic [63:0]  held_xlate_entry,
   input  logic [117:0] held_head_request,
   input  logic         held_head_port,
+  output logic [1:0]   result_credit,
+  output logic [1:0]   response_free,
+  input  logic         result_reserve,
+  input  logic         result_port,
+  input  logic         result_next_valid,
+  input  logic         result_next_port,
 
   // Replays, fetches and resolution heads
   input  logic         replay_valid,
@@ -148,6 +154,7 @@ module mtt_arbiter (
   logic [3:0]  credit [2];
   logic [1:0]  credit_ok;
   logic [1:0]  credit_take;
+  logic [1:0]  claim;
   logic        return_valid;
   logic        return_port;
   logic [1:0]  left;
@@ -287,7 +294,7 @@ module mtt_arbiter (
 
   // Choose one operation
   // Each choice is its own request gated by the requests above it, so the chain stays flat.
-  assign want_result = held_valid && credit_ok[held_head_port] && spacing_ok;
+  assign want_result = held_valid && spacing_ok;
   assign want_replay = replay_valid && credit_ok[replay_port];
   assign want_resolve = cmd_resolve && resolve_head_valid && credit_ok[resolve_head_port];
   assign want_urgent = sweep_request && spacing_ok && sweep_urgent;
@@ -365,8 +372,6 @@ module mtt_arbiter (
     credit_take = 2'b00;
     if (take_port) begin
       credit_take[pick_rx] = 1'b1;
-    end else if (take_result) begin
-      credit_take[held_head_port] = 1'b1;
     end else if (take_replay) begin
       credit_take[replay_port] = 1'b1;
     end else if (take_resolve) begin
@@ -389,23 +394,44 @@ module mtt_arbiter (
     return_port <= rsp_return_port;
   end
 
-  // Keep the count and its nonzero flag in registers
+  // Keep the count and its flags in registers
+  // A walk result reserves its entry as the replay unit takes it, in a cycle in which an admitted
+  // operation may take another. With one entry left, the flags give it to the walk results from the
+  // cycle in which a result of the port is offered until one is taken, and otherwise to the
+  // admissions. Walk results thus keep their rank above the other operations.
   for (genvar p = 0; p < 2; p++) begin : g_credit
     logic       back;
     logic       deq;
+    logic       reserve;
+    logic       coming;
+    logic       claim_next;
     logic [3:0] credit_in;
 
     assign deq = left[p];
     assign back = return_valid && (return_port == 1'(p));
-    assign credit_in = credit[p] + {3'd0, back} + {3'd0, deq};
+    assign reserve = result_reserve && (result_port == 1'(p));
+    assign coming = result_next_valid && (result_next_port == 1'(p));
+    assign credit_in = credit[p] + {3'd0, back} + {3'd0, deq} - {3'd0, reserve};
+    assign claim_next = !invalidate && (coming || (claim[p] && !reserve));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         credit[p] <= 4'd8;
         credit_ok[p] <= 1'b1;
+        result_credit[p] <= 1'b1;
+        response_free[p] <= 1'b1;
+        claim[p] <= 1'b0;
       end else begin
         credit[p] <= credit_in - {3'd0, credit_take[p]};
-        credit_ok[p] <= credit_take[p] ? (credit_in > 4'd1) : (credit_in != 4'd0);
+        response_free[p] <= credit_take[p] ? (credit_in > 4'd1) : (credit_in != 4'd0);
+        if (credit_take[p]) begin
+          credit_ok[p] <= (credit_in > 4'd2) || ((credit_in == 4'd2) && !claim_next);
+          result_credit[p] <= (credit_in > 4'd2) || ((credit_in == 4'd2) && claim_next);
+        end else begin
+          credit_ok[p] <= (credit_in > 4'd1) || ((credit_in == 4'd1) && !claim_next);
+          result_credit[p] <= (credit_in > 4'd1) || ((credit_in == 4'd1) && claim_next);
+        end
+        claim[p] <= claim_next;
       end
     end
   end

@@ -45,6 +45,7 @@ module mtt_order (
   output logic [4:0]   req_slot,
   output logic [9:0]   req_queue,
   output logic [8:0]   req_park_slot,
+  output logic         req_port,
   output logic [1:0]   req_access,
   output logic [23:0]  req_key_index,
   output logic [127:0] req_key_entry,
@@ -509,6 +510,7 @@ module mtt_order (
   assign req_slot = cmt_aux[4:0];
   assign req_queue = queue;
   assign req_park_slot = cmt_slot;
+  assign req_port = cmt_port;
   assign req_access = cmt_request[127:126];
   assign req_key_index = cmt_request[41:18];
   assign req_key_entry = cmt_key_entry;

@@ -13,11 +13,13 @@ module mtt_replay (
   input  logic [4:0]   result_slot,
   input  logic [9:0]   result_queue,
   input  logic [8:0]   result_park_slot,
+  input  logic         result_port,
   input  logic [127:0] result_key_entry,
   input  logic [8:0]   result_key_slot,
   input  logic [7:0]   result_key_generation,
   input  logic [63:0]  result_xlate_entry,
   input  logic         accept_block,
+  input  logic [1:0]   result_credit,
   input  logic         event_credit,
   output logic         event_credit_take,
   output logic         held_busy,
@@ -189,8 +191,11 @@ module mtt_replay (
   assign last_now = tail_note ? note_tail_slot : last;
 
   // Choose the park read: result head, resolution head, then the list
-  // Hold one walk result; a faulting one only with an event entry
-  assign result_ready = result_valid && !holder_full && !accept_block
+  // Hold one walk result, with a response entry of its port and, if it faults, an event entry
+  // Both entries are reserved as the result is taken, which keeps the holder from waiting on either.
+  // A result refused for want of its port's entry stays in the walker, where the results behind it
+  // pass it.
+  assign result_ready = result_valid && !holder_full && !accept_block && result_credit[result_port]
                         && ((result_fault == 3'd0) || event_credit);
   assign event_credit_take = result_ready && (result_fault != 3'd0);
 
@@ -266,6 +271,7 @@ module mtt_replay (
     held_slot <= result_slot;
     held_queue <= result_queue;
     held_park_slot <= result_park_slot;
+    held_head_port <= result_port;
     held_key_entry <= result_key_entry;
     held_key_slot <= result_key_slot;
     held_key_generation <= result_key_generation;
@@ -281,7 +287,6 @@ module mtt_replay (
 
   always_ff @(posedge head_clock) begin
     held_head_request <= park_read_data[117:0];
-    held_head_port <= park_read_data[118];
   end
 
   mtt_clock_gate u_resolve_gate (

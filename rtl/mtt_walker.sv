@@ -33,6 +33,7 @@ module mtt_walker #(
   input  logic [4:0]   req_slot,
   input  logic [9:0]   req_queue,
   input  logic [8:0]   req_park_slot,
+  input  logic         req_port,
   input  logic [1:0]   req_access,
   input  logic [23:0]  req_key_index,
   input  logic [127:0] req_key_entry,
@@ -42,6 +43,9 @@ module mtt_walker #(
   input  logic [1:0]   req_line_entry,
   output logic         slot_free,
 
+  input  logic [1:0]   response_free,
+  output logic         result_next_valid,
+  output logic         result_next_port,
   output logic         result_valid,
   input  logic         result_ready,
   output logic [4:0]   result_slot,
@@ -49,6 +53,7 @@ module mtt_walker #(
   output logic [2:0]   result_fault,
   output logic [9:0]   result_queue,
   output logic [8:0]   result_park_slot,
+  output logic         result_port,
   output logic [1:0]   result_access,
   output logic [23:0]  result_key_index,
   output logic [127:0] result_key_entry,
@@ -164,6 +169,7 @@ module mtt_walker #(
   logic [NUM_WALKS-1:0] slot_bus_error_q;
   logic [9:0]           slot_queue_q [NUM_WALKS];
   logic [8:0]           slot_park_slot_q [NUM_WALKS];
+  logic [NUM_WALKS-1:0] slot_port_q;
   logic [1:0]           slot_access_q [NUM_WALKS];
   logic [23:0]          slot_key_index_q [NUM_WALKS];
   logic [127:0]         slot_key_entry_q [NUM_WALKS];
@@ -202,6 +208,7 @@ module mtt_walker #(
   logic [4:0]   req_slot_q;
   logic [9:0]   req_queue_q;
   logic [8:0]   req_park_slot_q;
+  logic         req_port_q;
   logic [1:0]   req_access_q;
   logic [23:0]  req_key_index_q;
   logic [127:0] req_key_entry_q;
@@ -224,6 +231,7 @@ module mtt_walker #(
       req_slot_q <= req_slot;
       req_queue_q <= req_queue;
       req_park_slot_q <= req_park_slot;
+      req_port_q <= req_port;
       req_access_q <= req_access;
       req_key_index_q <= req_key_index;
       req_key_entry_q <= req_key_entry;
@@ -645,6 +653,7 @@ module mtt_walker #(
   logic                 decode_valid_q;
   logic [NUM_WALKS-1:0] decode_onehot_q;
   logic [NUM_WALKS-1:0] decode_above_q;
+  logic [NUM_WALKS-1:0] decode_request;
   logic                 decode_go;
   logic                 decode_accept;
   logic [NUM_WALKS-1:0] decode_grant;
@@ -665,15 +674,23 @@ module mtt_walker #(
   // Read only into an empty result register, on a cycle without a beat write
   assign decode_go = decode_valid_q && !extract_valid_q && !result_valid_q && !beat_valid_q;
   assign decode_accept = !decode_valid_q || decode_go;
-  assign decode_grant = pick_slot(slot_is_ready, decode_above_q);
+  assign decode_grant = pick_slot(decode_request, decode_above_q);
   assign decode_pick = decode_accept ? decode_grant : '0;
+
+  // Pass over slots whose port has no response entry free
+  // Their results cannot be taken, and offering them would hold up the results of the other port.
+  always_comb begin
+    for (int i = 0; i < NUM_WALKS; i++) begin
+      decode_request[i] = slot_is_ready[i] && response_free[slot_port_q[i]];
+    end
+  end
 
   // Pick a slot whose line waits in the buffer
   always_ff @(posedge clk) begin
     if (rst || invalidate) begin
       decode_valid_q <= 1'b0;
     end else if (decode_accept) begin
-      decode_valid_q <= slot_is_ready != '0;
+      decode_valid_q <= decode_request != '0;
     end
   end
 
@@ -804,6 +821,7 @@ module mtt_walker #(
   // Fetch the extracted slot's result fields
   logic [9:0]   extract_queue;
   logic [8:0]   extract_park_slot;
+  logic         extract_port;
   logic [1:0]   extract_access;
   logic [23:0]  extract_key_index;
   logic [127:0] extract_key_entry;
@@ -813,6 +831,7 @@ module mtt_walker #(
   always_comb begin
     extract_queue = '0;
     extract_park_slot = '0;
+    extract_port = 1'b0;
     extract_access = '0;
     extract_key_index = '0;
     extract_key_entry = '0;
@@ -821,6 +840,7 @@ module mtt_walker #(
     for (int i = 0; i < NUM_WALKS; i++) begin
       extract_queue = extract_queue | (slot_queue_q[i] & {10{extract_onehot_q[i]}});
       extract_park_slot = extract_park_slot | (slot_park_slot_q[i] & {9{extract_onehot_q[i]}});
+      extract_port = extract_port | (slot_port_q[i] && extract_onehot_q[i]);
       extract_access = extract_access | (slot_access_q[i] & {2{extract_onehot_q[i]}});
       extract_key_index = extract_key_index | (slot_key_index_q[i] & {24{extract_onehot_q[i]}});
       extract_key_entry = extract_key_entry | (slot_key_entry_q[i] & {128{extract_onehot_q[i]}});
@@ -830,13 +850,14 @@ module mtt_walker #(
   end
 
   // Offer the result
-  // A result that is not taken is withdrawn when another slot waits, so a faulting result held back
-  // by the arbiter never blocks the results behind it.
+  // A result that is not taken is withdrawn when another slot waits, so a result that waits for an
+  // event entry or a response entry of its port never blocks the results behind it.
   logic [4:0]   result_slot_q;
   logic         result_kind_q;
   logic [2:0]   result_fault_q;
   logic [9:0]   result_queue_q;
   logic [8:0]   result_park_slot_q;
+  logic         result_port_q;
   logic [1:0]   result_access_q;
   logic [23:0]  result_key_index_q;
   logic [127:0] result_key_entry_q;
@@ -867,6 +888,7 @@ module mtt_walker #(
       result_fault_q <= extract_fault;
       result_queue_q <= extract_queue;
       result_park_slot_q <= extract_park_slot;
+      result_port_q <= extract_port;
       result_access_q <= extract_access;
       result_key_index_q <= extract_key_index;
       result_key_slot_q <= extract_key_slot;
@@ -886,12 +908,15 @@ module mtt_walker #(
     end
   end
 
+  assign result_next_valid = extract_valid_q;
+  assign result_next_port = extract_port;
   assign result_valid = result_valid_q;
   assign result_slot = result_slot_q;
   assign result_kind = result_kind_q;
   assign result_fault = result_fault_q;
   assign result_queue = result_queue_q;
   assign result_park_slot = result_park_slot_q;
+  assign result_port = result_port_q;
   assign result_access = result_access_q;
   assign result_key_index = result_key_index_q;
   assign result_key_entry = result_key_entry_q;
@@ -1018,6 +1043,7 @@ module mtt_walker #(
       if (new_walk[i]) begin
         slot_queue_q[i] <= req_queue_q;
         slot_park_slot_q[i] <= req_park_slot_q;
+        slot_port_q[i] <= req_port_q;
         slot_access_q[i] <= req_access_q;
         slot_key_index_q[i] <= req_key_index_q;
       end
