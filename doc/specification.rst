@@ -244,7 +244,9 @@ Invalidation
 
 ``INV_KEY`` and ``INV_XLATE`` first drain the pipeline. The arbiter admits
 nothing else, apart from a held walk result, until KC to CMT and the result
-holder are empty. It then admits the invalidation in cycle t, pulses the
+holder are empty. While the command waits, the replay unit takes no new walk
+result, and a held result waits only for holes and spacing, which bounds the
+drain. The arbiter then admits the invalidation in cycle t, pulses the
 walker's ``invalidate`` in t+1, keeps t+1 and t+2 free, writes the key tag in
 t+2 and admits the next operation in t+3. The last walk request before the
 command comes from CMT in t-1 and reaches the walker's input register on the
@@ -390,28 +392,51 @@ deferred notice, if one has arrived, and otherwise for the next group.
 Credits
 ~~~~~~~
 
-The arbiter admits an operation only with the entries that CMT might need for
-it, held from ARB to CMT. It passes over a walk result whose entries are not
-free. Walk results need no walk slot.
+Every operation holds the entries that CMT might need for it until CMT. The
+arbiter admits a port request, a replay or a resolution only with its entries
+free and reserves them in ARB. A walk result reserves its entries when the
+replay unit takes it into the holder, so the held result waits in ARB only
+for holes and spacing. A result whose entries are not free is refused and
+stays in the walker (see Decode). Walk results need no walk slot.
 
-===============  ================================================================  ============================
-operation        held from ARB to CMT                                              returned early
-===============  ================================================================  ============================
-port request     a response entry on its port, a park slot, a write-buffer credit  at CMT if not parked
-replay           a response entry on its port
-walk result      a response entry on the head's port, an event entry if it faults  the event entry if none sent
-resolution       a response entry on the head's port
-all other kinds  nothing
-===============  ================================================================  ============================
+===============  ========================  ================================================================  ============================
+operation        held from                 entries held until CMT                                            returned early
+===============  ========================  ================================================================  ============================
+port request     ARB                       a response entry on its port, a park slot, a write-buffer credit  at CMT if not parked
+replay           ARB                       a response entry on its port
+walk result      the take into the holder  a response entry on the head's port, an event entry if it faults  the event entry if none sent
+resolution       ARB                       a response entry on the head's port
+all other kinds                            nothing
+===============  ========================  ================================================================  ============================
 
 A write-buffer credit otherwise returns when its entry drains. Each response
 port has eight credits, which come back at CMT when no response is enqueued
 and otherwise when the response leaves the port. Both kinds of return are
-registered before they are counted, and each port's count keeps a registered
-flag that tells whether a credit is free. A credit returned in cycle t can
-therefore be taken in t+2. With the park store full, both request ports wait
-while replays, walks and resolutions go on, and the store drains once the
-driver resolves faults.
+registered before they are counted, and a credit returned in cycle t can
+therefore be taken in t+2. A port's count can lose one entry to an admission
+and one to a walk result in the same cycle. It keeps three registered flags,
+each set from the count left after that cycle's takes, and the ARB choice
+reads only these flags.
+
+=================  =========================================  ===========================================================
+flag               high when                                  read by
+=================  =========================================  ===========================================================
+``credit_ok``      two or more entries free, or one and no    the ARB choice of port requests, replays and resolutions
+                   claim
+``result_credit``  two or more entries free, or one and a     the replay unit's take (``result_ready``)
+                   claim
+``response_free``  one or more entries free                   the walker's decode pick
+=================  =========================================  ===========================================================
+
+A port's claim flag (``claim``) is high from the cycle in which the walker
+offers a result of that port until a result of that port is taken, and an
+invalidation clears it. The walker announces each result a cycle before the
+offer (``result_next_valid``, ``result_next_port``), which lets the flags hold
+the claim in the offer cycle. The last free entry of a port thus goes to its
+walk results while one is offered, and otherwise to the admissions. Walk
+results keep their rank above the other operations, and hits cannot starve
+them. With the park store full, both request ports wait while replays, walks
+and resolutions go on, and the store drains once the driver resolves faults.
 
 Walker
 ------
@@ -419,10 +444,11 @@ Walker
 Slots
 ~~~~~
 
-Each slot holds its state, kind, stale flag, queue, head slot, access, key
-index and entry, key slot and generation, line address and line buffer index.
-Only the state and the stale flag are reset. CMT starts a walk in the lowest
-free slot with op 0 (key walk) or op 1 (table walk with the cached key entry),
+Each slot holds its state, kind, stale flag, queue, head slot, head port,
+access, key index and entry, key slot and generation, line address and line
+buffer index. Only the state and the stale flag are reset. CMT starts a walk
+in the lowest free slot with op 0 (key walk) or op 1 (table walk with the
+cached key entry), which carries the head's port as ``req_port``. It
 continues a key walk with op 2 and releases a slot with op 3. The request is
 registered at the walker's input, and the walker acts on it one cycle after
 CMT.
@@ -433,22 +459,26 @@ enters that register on the same edge, it needs two such slots. A walk
 requested in CMT while ``slot_free`` is high therefore always finds a slot,
 and a slot freed on an edge counts one cycle later.
 
-=================  ===========================================  ==========================================
+=================  ===========================================  =================================================================
 state              meaning                                      left by
-=================  ===========================================  ==========================================
+=================  ===========================================  =================================================================
 ``FREE``           unused                                       op 0 to ``WAIT_READ``, op 1 to ``LOOKUP``
 ``LOOKUP``         table walk in the line tag lookup            hit to ``READY``, miss to ``WAIT_READ``
 ``WAIT_READ``      wants an AXI read of its key or table line   pick for AR to ``OUTSTANDING``
 ``OUTSTANDING``    picked, beat not yet back                    beat to ``READY``, stale to ``WAIT_READ``
 ``READY``          line in the buffer, or a bus error noted     decode pick to ``RESULT``
-``RESULT``         in decode, or offered                        taken, or withdrawn to ``READY``
-``WAIT_CONTINUE``  key result taken, waits for CMT              op 2 to ``LOOKUP``, op 3 to ``FREE``
-=================  ===========================================  ==========================================
+``RESULT``         in decode, or offered                        key taken to ``WAIT_CONTINUE``, table taken to ``FREE``,
+                                                                withdrawn to ``READY``, faulting buffer entry to ``WAIT_READ``
+``WAIT_CONTINUE``  key result taken, faulting or not, waits     op 2 to ``LOOKUP``, op 3 to ``FREE``
+                   for CMT
+=================  ===========================================  =================================================================
 
 A key walk's result goes through the checks with its head. When they pass, CMT
 sends op 2 with the key entry, new key slot, generation and line address, and
 the same slot reads the table. The final result carries both entries, and the
-head cannot miss again.
+head cannot miss again. For a key result that faults, fails its checks or is
+dropped, CMT sends op 3. A table walk's slot is freed when its result is
+taken, and CMT sends no op for it. Each slot is thus freed once per walk.
 
 AR issue
 ~~~~~~~~
@@ -492,18 +522,24 @@ line about to be overwritten.
 Decode
 ~~~~~~
 
-The decode stage picks a ``READY`` slot in round-robin order, reads its line
-when no beat is being written, extracts and checks the entry, and registers
-the result with its fault cause. An entry from a line-buffer hit that would
-fault is not offered. Its slot reads the line from memory instead and the
-line's tag is cleared. A faulting result is always read from memory.
+The decode stage picks in round-robin order a ``READY`` slot whose port has a
+response entry free (``response_free``), reads its line when no beat is being
+written, extracts and checks the entry, and registers the result with its
+fault cause and port (``result_port``). The other ``READY`` slots wait,
+because their results could not be taken and would hold up those of the
+other port. An entry from a line-buffer hit that would fault is not offered.
+Its slot reads the line from memory instead and the line's tag is cleared. A
+faulting result is always read from memory.
 
-A result that is not taken while another slot waits behind it is withdrawn
-and offered again later. A faulting result that waits for an event entry
-thus does not block the others. The replay unit takes a result into a one-entry
-holder, reads the head's park slot in the same cycle and offers result and
-head to the arbiter two cycles later. A decode read starts only when the
-result register is empty, which spaces results three cycles apart. Without
+The replay unit takes a result (``result_ready``) into its one-entry holder
+when the holder is empty, no invalidation waits, the result's port has an
+entry for it (``result_credit``) and, if the result faults, an event entry is
+free. It reserves both entries on the take, reads the head's park slot in the
+same cycle and offers result and head to the arbiter two cycles later. A
+refused result is withdrawn when another slot waits behind it and offered
+again later, so a result that waits for a response or event entry does not
+block the results behind it. A decode read starts only when the result
+register is empty, which spaces results three cycles apart. Without
 contention a table hit is offered about 8 cycles after CMT requests it, and a
 returned beat 5 cycles after ``axi_rvalid``.
 
@@ -516,8 +552,8 @@ decode stages are emptied. A slot in ``LOOKUP``, ``WAIT_READ``, ``READY`` or
 at once to ``WAIT_READ`` of the key line and drop key entry and line address.
 A slot in
 ``OUTSTANDING`` or ``WAIT_CONTINUE`` is marked stale, discards its beat or
-refuses its op 2, and then restarts from its key read. The key entry and its
-checks thus come from host memory afresh.
+refuses its op 2, and then restarts from its key read unless op 3 frees it.
+The key entry and its checks thus come from host memory afresh.
 
 ``inv_busy`` is the OR over all slots of stale and ``OUTSTANDING``, taken from
 flops. It is high from the cycle after the pulse until the last beat that was
@@ -1024,9 +1060,11 @@ findings and sizes. These decisions shaped the design:
   other queues (case M2 of the design review).
 - The port handshakes are gated by the core reset synchroniser.
 
-The RTL settles three points differently from the pipeline model. A fetch of
+The RTL settles four points differently from the pipeline model. A fetch of
 a deferred queue holds no walk slot and looks its head up afresh, the form of
 the message model, and may be deferred again. A port request takes its park
 slot in ARB and returns it at CMT if not parked, and a response credit
-returned at CMT is usable two cycles later rather than on the same edge.
-Both of these reserve more than the model does.
+returned at CMT is usable two cycles later rather than on the same edge. A
+walk result holds a response entry, and an event entry if it faults, from its
+take into the holder rather than from ARB. These last three reserve more than
+the model does.
