@@ -25,7 +25,19 @@ off:
 
 ![Clock trees of run 20: trunk nets, leaf nets, buffers and clock gates](runs/clock_run20.png)
 
-**Status: not signed off.** In run 20:
+**Status: not signed off.** This tree is newer than the layout of run 20.
+After run 20, four RTL defects were mended, each with a test in the bench
+(a faulting key walk's slot released twice, a walk result waiting for its
+port's response entry holding back the other port and the invalidations,
+one queue on both request ports at half rate, and stale status copies during
+a core reset), the macro branches of the clock tree were fed from the
+register tree instead of the `clk` port, and the flow's port register
+search, the ECO round's wire estimate and its split of slow clock nets above
+the leaves changed. None of this has been through detailed routing or the
+sign-off command: run 21 (runs/21_macro_feed.rst) took it to global route
+only, where setup at SS (-37.9 ps) and hold at FF (-62.8 ps) missed on gated
+clock trunks that global route sent far round. The figures below are run
+20's, of `5de771c`. In run 20:
 - func setup at SS missed by 46.8 ps on 17 of 55,235 endpoints (the tag
   macro `u_xlate_cache.g_way[3].u_tag` to `u_xlate_cache.write_tag[3]`);
   hold was met (worst +1.1 ps at FF);
@@ -34,8 +46,11 @@ off:
   the long data nets of run 19 no longer miss;
 - port skew missed at every corner on 3 of 4,847 port registers
   (`cmt_key_entry[18]`, 114.5 ps late at SS against 55.55 ps), registers
-  that the flow's own search for port registers does not count, so that
-  neither the tree stage nor the ECO round balanced them; clock slew passed;
+  that the flow's search for port registers did not count, so that neither
+  the tree stage nor the ECO round balanced them; the synthesised netlist
+  has no data port path to or from `cmt_key_entry[18]`, so only its scan
+  chain makes it a port register, and the search counts the scan ports
+  since `2db047c`; clock slew passed;
 - static IR drop, routing, DRC, LVS and every other check of the command
   passed (IR 10.0 mV, 1.43%, on VDD and 7.37 mV, 1.05%, on VSS);
 - the own rule check still misses on clock trunk wire below M5 (2,253
@@ -52,10 +67,18 @@ Commit `a1969e6`, after run 20, splits clock nets above the leaves whose
 sinks are over the slew limit; it has run only as an ECO stage trial on run
 20's routed database, not through routing or sign-off.
 
-RTL freeze was declared at run 05 (commit `07d202c`): the RTL, the macro row
-and the outline (332.64 x 166.32 um) stay as they are. Run 06 added the
-0.54 um gap between stacked macros, which moves no column and changes no
-outline. No RTL has changed since.
+Each row of signoff/pending names the sign-off items that missed in run 20
+(for example `chital_mtt:slack:setup/func/SS`), so a miss of any other item
+fails the run.
+
+The macro row and the outline (332.64 x 166.32 um) have stayed as they are
+since run 05 (commit `07d202c`); run 06 added the 0.54 um gap between
+stacked macros, which moves no column and changes no outline. The RTL stayed
+as it was at run 05 through run 20. The four mends after run 20 (commits
+`c37ed12`, `c0ec726`, `8409907` and `5276617`) change the walker, the replay
+unit, the arbiter, the order unit, the response queues and the crossing;
+their synthesis has 97,403 cells at placement against 97,183 before them
+(run 21).
 
 ## Targets
 
