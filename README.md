@@ -130,14 +130,16 @@ figures are in runs/.
 | global route with no overflow before detailed routing | zero | 0 | run 20 |
 | detailed routing clean | zero markers | 0 after the ECO round's routing; routing, DRC and LVS checks pass | run 16, `signoff run` |
 | outline (goal) | 55,324 to 55,325 um2 | 55,324.7 um2 (332.64 x 166.32 um) | run 16, `signoff run` (goals) |
-| coverage | 90% of lines and branches | 99.24% lines, 98.80% branches | run 16, `signoff run` |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | run 16, `signoff run` |
+| coverage | 90% of lines and branches | 99.26% lines (1,603 of 1,615), 98.80% branches (660 of 668) | `.ci/run` from a clean clone of `3416e71` (the mended RTL) |
+| | | 99.24% lines, 98.80% branches | run 16, `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor is listed below | `.ci/run` from a clean clone of `3416e71` |
+| | | 29 of 30, 20 of 20 | run 16, `signoff run` |
 | power | reported | 124.5 mW on the sign-off workload | run 16, `signoff run` |
 | cells | about 50,000 (estimate) | 96,646 synthesised, 120,847 in the final database | run 16, `signoff run` |
 
-One mutant survives the bench in the whole sign-off runs of runs 06, 07, 10 and 16: bit 4 of
-the reset constant of the arbiter's hole register inverted
-(`rtl/mtt_arbiter.sv` line 344). No test can catch it, by this reading of
+One mutant survives the bench in the whole sign-off runs of runs 06, 07, 10 and 16, and
+in the function checks of `3416e71`: bit 4 of the reset constant of the
+arbiter's hole register inverted (`rtl/mtt_arbiter.sv` line 351). No test can catch it, by this reading of
 the RTL: the register is read only through `sweeping || hole[0]`, the same
 reset sets `sweeping` for 517 cycles, and nothing enters the register while
 `sweeping` is high, so the stray bit has shifted out long before `sweeping`
