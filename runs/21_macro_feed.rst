@@ -4,8 +4,8 @@ Run 21: macros fed from the register tree, and the mended RTL to global route
 Run 21 is a set of stage trials, not a whole run, and nothing in it went
 through detailed routing or the sign-off command. It judged the clock tree
 change of ``7405412`` at the tree, the first repair and global route, and
-took the mended RTL of the four defects found after run 20 as far as the
-session allowed.
+took the mended RTL of the four defects found after run 20 through the same
+stages.
 
 - Trial A compared two tree stages on one placement, made with the flow of
   ``f12f131`` on this machine (``make place``): the macro tree of

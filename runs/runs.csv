@@ -19,3 +19,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 18,2026-12-23,6369970,make signoff from a clean checkout stopped in the sign-off run (ECO routing broke timing; no sign-off record),8,121113,,332.64x166.32,,-1090.7,-1.489,-8.9,0,0,GRT end SS -9.4 ps FF hold +7.7 ps; routed SS -54.2 ps before ECO; ECO stepped up 146 clock gates and routed 1427 nets in 4 attempts; two nets routed round the die; trunk wire 3501 (2782 before the ECO)
 19,2026-12-23,d94f3ac,stage trial from run 18's repaired database to GDS; signoff run --only slack clocks electrical parasitics routing drc lvs,8,121689,,332.64x166.32,,-26.8,-0.115,3.0,0,0,clock gates sized before global route (1180 stepped up); GRT end SS -14.8 ps FF hold +6.2 ps; routed SS -38.3 ps before ECO; ECO stepped up 3 gates and routed 1349 nets in 1 attempt; pin slew 0.434 ns on cmt_request[88] D; trunk wire 2724 (2502 before the ECO)
 20,2026-12-24,5de771c,make signoff from a clean checkout (SIGNOFF OPEN; open slack clocks electrical),8,119132,19806,332.64x166.32,62.2,-46.8,-0.205,1.1,0,0,port registers balanced after trunk spacing (28.4 ps); GRT end SS -12.5 ps FF hold +12.3 ps; routed SS -39.5 ps before ECO; ECO 130 nets 1 hold buffer; routed in 3 attempts; pin slew 0.337 ns on one clock net; port skew 114.5 ps on cmt_key_entry[18]; trunk wire 2253
+21,2026-12-24,7405412,stage trials to global route on one placement of f12f131: macro tree from the clk port against macros fed from the register tree,8,118883,,332.64x166.32,,-37.9,-1.110,-62.8,0,,macros fed from the register tree root (250 to 278 ps shared); first repair 5749 hold buffers (port-fed: 1191 then RSZ-0064); GRT SS setup -37.9 ps FF hold -62.8 ps (port-fed: -191.0 and -117.2); gated trunks detour at global route (clknet_0_u_arbiter.kc_clock 73.0 um apart 328.3 um of guides)
