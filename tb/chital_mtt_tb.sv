@@ -3523,23 +3523,35 @@ module chital_mtt_tb;
     check_counters();
   endtask
 
-  // walk_slot: a faulting key result waits for a TX entry while another queue walks in the slot it freed
+  // walk_slot: another queue walks in the slot of a faulting key result before CMT releases it
 
   task automatic test_walk_slot();
     localparam int FAULT_KEY = 24'h0F1011;
     localparam int WALK_KEY = 24'h0F2012;
     localparam int HIT_KEY = 24'h0F3013;
+    localparam int WINDOW_KEY = 24'h0F8000;
     localparam int FAULT_QUEUE = 1;
     localparam int WALK_QUEUE = 2;
     localparam int HIT_QUEUE = 3;
+    localparam int SPARE_QUEUE = 7;
+    localparam int PASSES = 2;
+    localparam int OFFSETS = 8;
+    localparam int ANSWER_BOUND = 500;
     longint unsigned fault_line;
     longint unsigned walk_line;
     longint unsigned table_line;
     longint released;
     longint head_cycle;
     longint answered_before;
+    longint sent_cycle;
+    longint slowest;
     int events_before;
     int waited;
+    int reads_before;
+    int index;
+    int tried;
+    int lost;
+    bit domain_done;
     logic [8:0] slot;
     logic [31:0] status;
     start(0, 7);
@@ -3606,14 +3618,89 @@ module chital_mtt_tb;
       // Clear the stuck queue with a core reset
       note("core reset to clear queue 2");
       core_reset(10);
-      axi_latency_min = 4;
-      axi_latency_max = 40;
-      return;
+      start(0, 7);
+    end else begin
+      note($sformatf("queue 2 head answered %0d cycles after txrsp_ready rose, its last request %0d cycles after",
+                     head_cycle - released, queue_answer_cycle[WALK_QUEUE] - released));
+      resolve(FAULT_QUEUE, slot, ACTION_ABORT);
+      wait_answered();
     end
-    note($sformatf("queue 2 head answered %0d cycles after txrsp_ready rose, its last request %0d cycles after",
-                   head_cycle - released, queue_answer_cycle[WALK_QUEUE] - released));
-    resolve(FAULT_QUEUE, slot, ACTION_ABORT);
-    wait_answered();
+
+    // Hold the faulting key beat and release it at a sweep of offsets from a SET_DOMAIN write, whose five
+    // free ARB cycles keep the faulting result back until a key walk started after its take has returned.
+    // Queue 2 is sent on a new key one cycle before the release, with it or one cycle after it.
+    note($sformatf("%0d passes: queue 1 faults on a key beat released 1 to %0d cycles after a SET_DOMAIN write, queue 2 walks on a new key sent around the release",
+                   PASSES, OFFSETS));
+    axi_latency_min = 0;
+    axi_latency_max = 0;
+    index = WINDOW_KEY;
+    tried = 0;
+    lost = 0;
+    slowest = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int offset = 1; offset <= OFFSETS; offset++) begin
+        for (int lead = -1; lead <= 1; lead++) begin
+          make_key(index, 1);
+          reads_before = axi_reads_of(fault_line);
+          axi_hold[fault_line] = 1'b1;
+          send(1'b0, make_request(FAULT_QUEUE, FAULT_KEY, 0));
+          wait_for_read(fault_line, reads_before);
+
+          // Write SET_DOMAIN of an idle queue
+          domain_done = 1'b0;
+          fork
+            begin
+              set_domain(SPARE_QUEUE, MAIN_DOMAIN);
+              domain_done = 1'b1;
+            end
+          join_none
+
+          // Count from the clk edge after the CMD write, which the command's crossing follows at a fixed
+          // distance in all but a few clk phases
+          wait (command_written);
+          @(posedge clk);
+          fork
+            begin
+              repeat (offset) @(posedge clk);
+              @(negedge clk);
+              axi_release(fault_line);
+            end
+            begin
+              repeat (offset + lead) @(posedge clk);
+              @(negedge clk);
+              answered_before = queue_answered[WALK_QUEUE];
+              sent_cycle = cycle;
+              send(1'b1, make_request(WALK_QUEUE, index, 0));
+              send(1'b1, make_request(WALK_QUEUE, index, 0, 64, 64));
+            end
+          join
+
+          // Check the fault and both answers of queue 2
+          wait_event(FAULT_QUEUE, slot, CAUSE_KEY_INVALID, 2000);
+          while (queue_answered[WALK_QUEUE] < answered_before + 2 && cycle - sent_cycle < ANSWER_BOUND) @(posedge clk);
+          while (!domain_done) @(posedge clk);
+          tried++;
+          if (queue_answered[WALK_QUEUE] < answered_before + 2) begin
+            lost++;
+            read_status(status);
+            fail($sformatf("queue %0d answered %0d of 2 requests in %0d cycles; its head on key %h, sent %0d cycles after the SET_DOMAIN write and %0d from the release of the faulting key beat of queue %0d, made %0d key and %0d table reads, STATUS %h",
+                           WALK_QUEUE, queue_answered[WALK_QUEUE] - answered_before, ANSWER_BOUND, index, offset + lead,
+                           lead, FAULT_QUEUE, axi_reads_of(key_line_of(24'(index), KEY_BASE)),
+                           axi_reads_of(line_of_page(index, 0)), status));
+            note("core reset to clear queue 2");
+            core_reset(10);
+            start(0, 7);
+          end else begin
+            if (queue_answer_cycle[WALK_QUEUE] - sent_cycle > slowest) slowest = queue_answer_cycle[WALK_QUEUE] - sent_cycle;
+            resolve(FAULT_QUEUE, slot, ACTION_ABORT);
+            wait_answered(2000);
+          end
+          index++;
+        end
+      end
+      note($sformatf("after pass %0d: %0d walks of queue 2, %0d not answered, the slowest answered in %0d cycles", pass + 1,
+                     tried, lost, slowest));
+    end
     axi_latency_min = 4;
     axi_latency_max = 40;
   endtask
