@@ -94,6 +94,19 @@ Synthesis and placement of the mended RTL: 97,403 cells and 16,672.5 um2 at
 placement (trial A's RTL: 97,183 and 16,602.7 um2), worst setup +2.6 ps at
 SS on the placement estimate.
 
+Bench tests of the mends
+------------------------
+
+Each of the four mends was undone alone on the merged RTL (``git revert``
+of that commit only, in a scratch checkout), and the bench run of the four
+new tests failed on its own test each time: ``held_result`` (RX head of
+queue 30 not answered within 300 cycles), ``shared_queue`` (514 requests in
+1,000 cycles), ``reset_status`` (``STATUS`` 0x02 and ``FAULTS`` 1 at offset
+0) and, after ``8027b84``, ``walk_slot`` (queue 2 answered 0 of 2 requests,
+at offset 4 and lead 0 in both passes). Before ``8027b84`` the walker's
+mend could be undone without any test failing, since the response entry
+reserved at the take had closed the window that the first case relied on.
+
 Not run
 -------
 

@@ -153,6 +153,13 @@ The cell count is about twice the estimate at the smallest accepted
 `NUM_WALKS`. The difference is storage that the estimate did not count (see
 runs/01); the planned size, not the function, is what needs correcting.
 
+The bench's `walk_slot` test catches a second release of a walk slot only
+at one offset of its sweep (a key walk of another queue started one cycle
+from the release of the faulting beat, behind a `SET_DOMAIN`), so a change
+of a few cycles in the walker, replay or crossing latency can move the
+catching point outside the sweep and let the test pass without catching it
+(run 21, bench tests of the mends).
+
 Both Murphi models pass (`make model`, under five minutes together); see the
 protocol models document.
 
