@@ -92,7 +92,27 @@ Mended RTL (trial B)
 
 Synthesis and placement of the mended RTL: 97,403 cells and 16,672.5 um2 at
 placement (trial A's RTL: 97,183 and 16,602.7 um2), worst setup +2.6 ps at
-SS on the placement estimate.
+SS on the placement estimate. The tree stage fed three branches from the
+root of the register tree and one two levels above it, with two delay
+buffers, for leads of 26.1 to 42.1 ps, and left the port registers within
+38.7 ps of the mean. The first repair placed 2,235 hold buffers and met
+both corners on the placement estimate. Trunk spacing and the second port
+register balance, which now counts the ends of the scan chains, moved
+between 47.0 and 56.7 ps in three rounds and stopped at 51.5 ps, with 30
+leaves still late by over 35 ps. Global route::
+
+    flow: before repair, ss setup WNS -278.6 ps, hold WNS -57.0 ps
+    flow: before repair, ff setup WNS 128.0 ps, hold WNS -71.9 ps
+    flow: ss setup WNS -16.2 ps TNS -95.5 ps, hold WNS 29.9 ps TNS 0.0 ps
+    flow: ff setup WNS 232.1 ps TNS 0.0 ps, hold WNS -0.7 ps TNS -0.7 ps
+
+with 0 overflow and 3,445 hold buffers, without RSZ-0064. The worst setup
+path runs from the port register ``kc_request[19]`` to
+``chk_key_generation[6]``. Against run 20 at the same stage (SS -12.5 ps,
+FF hold +12.3 ps) setup is 3.7 ps and hold 13.0 ps worse.
+
+.. image:: clock_run21.png
+   :alt: Clock trees of trial B at global route, with the macro leaves along the south edge
 
 Bench tests of the mends
 ------------------------
@@ -112,4 +132,6 @@ Not run
 
 Neither trial was routed in detail or judged by the sign-off command, so no
 figure here replaces one of run 20 in the README's table. The detours of
-gated trunks at global route are not yet mended.
+gated trunks at global route are not yet mended, and the second port
+register balance no longer settles inside its 35 ps window once the scan
+chain ends count.

@@ -35,8 +35,9 @@ register tree instead of the `clk` port, and the flow's port register
 search, the ECO round's wire estimate and its split of slow clock nets above
 the leaves changed. None of this has been through detailed routing or the
 sign-off command: run 21 (runs/21_macro_feed.rst) took it to global route
-only, where setup at SS (-37.9 ps) and hold at FF (-62.8 ps) missed on gated
-clock trunks that global route sent far round. The figures below are run
+only, where a clean checkout of `3416e71` read SS setup -16.2 ps and FF
+hold -0.7 ps on the global-route estimate with 0 overflow (run 20 at that
+stage: -12.5 ps and +12.3 ps). The figures below are run
 20's, of `5de771c`. In run 20:
 - func setup at SS missed by 46.8 ps on 17 of 55,235 endpoints (the tag
   macro `u_xlate_cache.g_way[3].u_tag` to `u_xlate_cache.write_tag[3]`);
@@ -215,7 +216,9 @@ flat timing with the sign-off figures (`scripts/check_flat_timing.py`).
 CI runs `.ci/run`, which checks the installed tools and calls `make test`.
 `make test` runs its steps with `make -j 4 -k`: the function checks (six
 threads) beside synthesis and global placement (eight threads), so that one
-run shows every failure. CI passed on commit `124508f` in 1,741 s, and a
+run shows every failure. A run of `.ci/run` from a clean clone of `79709c3`
+with an empty `HOME` passed in 1,718 s beside the trial flows of run 21.
+CI passed on commit `124508f` in 1,741 s, and a
 run of `.ci/run` from a clean clone of `1e4150b` with an empty `HOME` took
 1,872 s (31 minutes) beside the global placement of run 20. A run from a clean clone of `c8d1a5f`
 with an empty `HOME` took 1,477 s beside the hand-off views of run 14:
