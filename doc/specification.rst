@@ -735,9 +735,9 @@ register mean by 30 ps, and delay buffers in front of the branch take up any
 remainder. The lead gives the macros' inputs part of their hold. At FF the
 branch wires slow the macros against the register tree's buffers, and the
 lead shrinks by about 20 ps, so the first repair puts hold buffers on the
-macro inputs (5,749 hold buffers in all in run 21, where the same repair
-with the macro tree fed from the port stopped after 1,191 with FF hold
-misses left). From the feed to the
+macro inputs (in run 21, 5,749 hold buffers on one placement, where the
+same repair with the macro tree fed from the port stopped after 1,191 with
+FF hold misses left, and 2,235 on the placement of the mended RTL). From the feed to the
 macro pins the branch, the leaf and their wires take 115 to 140 ps at SS
 (trial on the placement of commit ``f12f131``), so the feed sits near the
 root of the register tree, after the delay chain that the tree builder
