@@ -130,7 +130,10 @@ reserved at the take had closed the window that the first case relied on.
 Not run
 -------
 
-Neither trial was routed in detail or judged by the sign-off command, so no
+Trial B's detailed routing was started and stopped in its second
+optimisation pass (51,647 violations after the first pass, 8,487 after the
+first optimisation pass), with no routed figure. Neither trial was judged by
+the sign-off command, so no
 figure here replaces one of run 20 in the README's table. The detours of
 gated trunks at global route are not yet mended, and the second port
 register balance no longer settles inside its 35 ps window once the scan
