@@ -13,7 +13,8 @@ stages.
   tree. Each then went through scan, repair, trunk spacing and global route
   (``make build/flow/5_1_grt.odb``). Its synthesis and placement are of the
   RTL as it stood before the mends.
-- Trial B is a clean clone of ``3416e71``, with the mended RTL, the macro
+- Trial B is a clean clone of ``089c202`` (its child ``3416e71`` changes
+  only the specification), with the mended RTL, the macro
   feed, the scan ports in the port register search and the ECO wire scale,
   built with ``make build/flow/5_1_grt.odb``.
 

@@ -20,3 +20,4 @@ run,date,commit,stage,num_walks,cells,cell_area_um2,outline_um,utilisation_pct,w
 19,2026-12-23,d94f3ac,stage trial from run 18's repaired database to GDS; signoff run --only slack clocks electrical parasitics routing drc lvs,8,121689,,332.64x166.32,,-26.8,-0.115,3.0,0,0,clock gates sized before global route (1180 stepped up); GRT end SS -14.8 ps FF hold +6.2 ps; routed SS -38.3 ps before ECO; ECO stepped up 3 gates and routed 1349 nets in 1 attempt; pin slew 0.434 ns on cmt_request[88] D; trunk wire 2724 (2502 before the ECO)
 20,2026-12-24,5de771c,make signoff from a clean checkout (SIGNOFF OPEN; open slack clocks electrical),8,119132,19806,332.64x166.32,62.2,-46.8,-0.205,1.1,0,0,port registers balanced after trunk spacing (28.4 ps); GRT end SS -12.5 ps FF hold +12.3 ps; routed SS -39.5 ps before ECO; ECO 130 nets 1 hold buffer; routed in 3 attempts; pin slew 0.337 ns on one clock net; port skew 114.5 ps on cmt_key_entry[18]; trunk wire 2253
 21,2026-12-24,7405412,stage trials to global route on one placement of f12f131: macro tree from the clk port against macros fed from the register tree,8,118883,,332.64x166.32,,-37.9,-1.110,-62.8,0,,macros fed from the register tree root (250 to 278 ps shared); first repair 5749 hold buffers (port-fed: 1191 then RSZ-0064); GRT SS setup -37.9 ps FF hold -62.8 ps (port-fed: -191.0 and -117.2); gated trunks detour at global route (clknet_0_u_arbiter.kc_clock 73.0 um apart 328.3 um of guides)
+22,2026-12-25,3c5ce09,make signoff (stages to global route from run 21 trial B with equal inputs; SIGNOFF FAIL on five pending rows with nothing under them; open slack),8,122198,20075,332.64x166.32,62.8,-25.0,-0.096,2.3,0,0,macros fed from the register tree; mended RTL; GRT end SS -16.2 ps FF hold -0.7 ps; routed SS -30.0 ps FF hold -6.9 ps before ECO; ECO 1059 nets 500 hold buffers; routed in 4 attempts; port skew 48.4 ps; pin slew met; worst path gated register to order bank read address with no common path; trunk wire 2688
