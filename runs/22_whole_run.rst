@@ -132,7 +132,9 @@ Own checks and hand-off views
 Run by hand in the same clone once the final database existed, beside the
 sign-off command (``make -k check-final-floorplan check-vt check-rules
 scan-sim reset-sim views THREADS=4``); ``check-flat-timing`` needs the
-command's ``report.json`` and ran in ``make signoff`` after it:
+command's ``report.json`` and ran in ``make signoff`` after it, where it
+passed (12 figures of both modes at SS, TT and FF agree with sign-off's
+within 10 ps, each 0.0 ps apart):
 
 - ``check-final-floorplan``: pass (placed utilisation 62.8%, 26,107 scan
   flops, 0 flops without scan).
@@ -228,6 +230,4 @@ Not run
 The sign-off command with the narrowed list; the macro branches fed from
 the trunk of the gated tree; a fix for the second port register balance,
 which did not settle within its 35 ps window (the sign-off port skew passed
-all the same); and the ``check-flat-timing`` own check, which ``make
-signoff`` runs after the command, had not ended when this record was
-written.
+all the same).

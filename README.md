@@ -53,9 +53,9 @@ In run 22:
 - static IR drop, routing, DRC, LVS and every other check of the command
   passed (IR 10.0 mV, 1.43%, on VDD and 7.35 mV, 1.05%, on VSS);
 - the own rule check still misses on clock trunk wire below M5 (2,688
-  segments, 2,179.9 um; best 2,253 in run 20); the floorplan, SLVT, scan
-  and reset checks and both view checks passed; the flat timing check had
-  not ended when this was written.
+  segments, 2,179.9 um; best 2,253 in run 20); the other own checks
+  (floorplan, SLVT, scan and reset simulations, flat timing within 10 ps
+  of the sign-off figures) and both view checks passed.
 
 Each open item is in signoff/pending with its figure, and each row names
 only the sign-off items that missed in run 22 (for example
