@@ -184,8 +184,14 @@ worst 0.286 ns at SS (``u_walker.req_key_slot_q[4]`` SI) and 0.263 ns at TT
 on a clock leaf input (run 20: 0.337 ns). After the run the five rows were
 removed from signoff/pending, which keeps the slack row (with this run's
 figure) and the own trunk wire row. With that list the same results would
-give ``SIGNOFF OPEN`` on slack alone; the command was not run again to show
-it.
+give ``SIGNOFF OPEN`` on slack alone. The clocks check was not run again
+(it took 6,406 s); ``signoff run --only electrical,slack`` on the same
+database with the narrowed list (``8b1e836``, ``--out
+build/signoff/narrow``, 866 s) gave electrical PASS (13 of 13 items) and
+slack OPEN with ``setup/func/SS`` at -25.0 ps under its row, verdict
+``SIGNOFF PARTIAL``, open slack. ``make signoff`` ended with status 1 from
+the command and 2 from the own checks, the latter from ``check-rules``
+(trunk wire below M5).
 
 ``lock`` was not applicable in the clone, which holds no copy of the locked
 limits beside it (CI's run compares them). Every other check passed: size,
@@ -227,7 +233,7 @@ round (-25.0 ps), and so does its hold at FF (+2.3 ps).
 Not run
 -------
 
-The sign-off command with the narrowed list; the macro branches fed from
+The clocks check with the narrowed list; the macro branches fed from
 the trunk of the gated tree; a fix for the second port register balance,
 which did not settle within its 35 ps window (the sign-off port skew passed
 all the same).

@@ -49,7 +49,9 @@ In run 22:
   clock slew at TT passed (46.8 ps), so the three pending rows of port skew
   had nothing under them either, and the clocks check failed on them alone;
   the five rows are removed, and with the list as it now stands the
-  verdict of the same results would be open on slack only (not rerun);
+  verdict of the same results would be open on slack only (electrical and
+  slack were run again with the narrowed list: electrical PASS, slack
+  OPEN under its row; clocks was not run again);
 - static IR drop, routing, DRC, LVS and every other check of the command
   passed (IR 10.0 mV, 1.43%, on VDD and 7.35 mV, 1.05%, on VSS);
 - the own rule check still misses on clock trunk wire below M5 (2,688
