@@ -467,9 +467,11 @@ cycle:
   the key entry and its checks come from host memory afresh.
 
 The command's status bit ``INV_BUSY`` stays high until every beat that was in
-flight when the command was taken has returned. Once the driver reads
-``INV_BUSY`` low, no response is based on an entry of that key read before
-the invalidation, and no later read uses a table address taken from the
+flight when the command was taken has returned. A read counts as in flight
+from the cycle in which the walker picks it, so this includes up to two reads
+that reach ``axi_arvalid`` only after the command was taken. Once the driver
+reads ``INV_BUSY`` low, no response is based on an entry of that key read
+before the invalidation, and no later read uses a table address taken from the
 removed key. Requests admitted before the command may complete with the old
 entries, and their order against the command is free.
 

@@ -735,22 +735,17 @@ register mean by 30 ps, and delay buffers in front of the branch take up any
 remainder. The lead gives the macros' inputs part of their hold. At FF the
 branch wires slow the macros against the register tree's buffers, and the
 lead shrinks by about 20 ps, so the first repair puts hold buffers on the
-macro inputs (in run 21, 5,749 hold buffers on one placement, where the
-same repair with the macro tree fed from the port stopped after 1,191 with
-FF hold misses left, and 2,235 on the placement of the mended RTL). From the feed to the
-macro pins the branch, the leaf and their wires take 115 to 140 ps at SS
-(trial on the placement of commit ``f12f131``), so the feed sits near the
-root of the register tree, after the delay chain that the tree builder
-puts there to balance the ungated registers with the gated ones. A path
-between a macro and an ungated register shares the tree down to the feed,
-and the early and late derates apply only below it. The gated part of the
-tree leaves the ``clk`` pin ahead of that delay chain, so a path between a
-macro and a register behind a clock gate shares only the pin, and the
-derates apply to the whole insertion of both ends. Run 22's worst setup
-path, from ``replay_port`` to a read address of order bank 0 (-25.0 ps at
-SS), is such a path, with 414 ps of launch and 320 ps of capture insertion
-and no common-path credit. The trunks above the leaf buffers run on
-M5 and M6 with a non-default rule, and only leaf nets use lower layers.
+macro inputs. From the feed to the macro pins the branch, the leaf and their
+wires take 115 to 140 ps at SS, so the feed sits near the root of the
+register tree, after the delay chain that the tree builder puts there to
+balance the ungated registers with the gated ones. A path between a macro
+and an ungated register shares the tree down to the feed, and the early and
+late derates apply only below it. The gated part of the tree leaves the
+``clk`` pin ahead of that delay chain, so a path between a macro and a
+register behind a clock gate shares only the pin, gets no common-path
+credit, and the derates apply to the whole insertion of both ends. The
+trunks above the leaf buffers run on M5 and M6 with a non-default rule, and
+only leaf nets use lower layers.
 ``pclk`` enters at the north-west corner, above the APB block.
 
 The registers on port paths must arrive within 5% of the period (55.6 ps)
